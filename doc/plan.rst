@@ -1,0 +1,442 @@
+Cabochon-NAE plan
+=================
+
+Cabochon-NAE is the neighborhood-attention denoise engine of a security-camera SoC. It
+takes the query, key and value tensors of every pixel from the projection stage,
+computes 7x7 neighborhood attention in four heads of eight INT8 channels, and returns one
+INT8 result pixel per input pixel. It is built in ASAP7 for 1.475 GHz at the slow corner
+(SS, 0.63 V, 100 C). The engine has two levels. Eight identical hardened partitions
+(``nae_stripe``) each compute one stripe of 20 output columns, and the top (``nae_top``)
+feeds and drains them and carries an unrelated 258-bit pass-through bus. The ports are
+listed in the Cabochon-NAE interface note.
+
+Throughput and sizing
+---------------------
+
+2560x1440 at 30 frames per second is 110.6 Mpixel/s. At 1.475 GHz that leaves 13.34
+cycles per pixel, or 213.4 cycles per 16 pixels. A lane spends 4 heads x 49 neighbors =
+196 cycles on one pixel. With two lanes in each of eight stripes the engine has 16 lanes
+and finishes 16 pixels every 196 cycles when nothing waits. Each stripe also spends one
+stalled schedule cycle on every key and value pixel it stores (26 per band row), every
+query pixel (20) and every result pixel (20), which gives 1,960 + 66 = 2,026 cycles per
+band row, or 202.6 cycles per 16 pixels. The goal is 205, which keeps 4% margin on the
+frame rate.
+
+The sizing parameter ``LANES`` of the stripe may be 1 to 3. One lane misses the frame
+rate, and a third lane idles one slot in seven because twenty columns do not split into
+groups of three, so we start at 2 and keep it unless the first synthesis is far under the
+estimate of 38,000 instances per stripe.
+
+Frames and streams
+------------------
+
+Frame sizes
+~~~~~~~~~~~
+
+A frame is ``W`` columns by ``H`` rows. ``W`` is a multiple of 160 from 160 to 2560, and
+``H`` is 7 to 2047. The frame is cut into ``W/160`` vertical bands of 160 columns. Band
+``b`` covers columns ``160b`` to ``160b+159``, and stripe ``s`` of that band computes
+output columns ``160b+20s`` to ``160b+20s+19``.
+
+Neighborhood
+~~~~~~~~~~~~
+
+The neighborhood of output pixel ``(x, y)`` is clamped to the frame, so every pixel
+attends to exactly 49 pixels. Its window starts at column ``wx = min(max(x-3, 0), W-7)``
+and row ``wy = min(max(y-3, 0), H-7)`` and covers seven columns and seven rows from there.
+
+Stream order
+~~~~~~~~~~~~
+
+All three inputs and the result carry one pixel per beat, band after band, and within a
+band row after row. The table gives the pixels of one band row.
+
+============= ============================================================ =============
+Stream        Columns of band row ``y`` of band ``b``                       Beats
+============= ============================================================ =============
+query         ``160b`` to ``160b+159``                                      160
+key, value    ``max(160b-3, 0)`` to ``min(160b+162, W-1)``                  166, or 163 at
+                                                                            one frame edge,
+                                                                            160 at two
+result        ``160b`` to ``160b+159``                                      160
+============= ============================================================ =============
+
+``tlast`` is set on the last beat of every band row on all four streams. ``key_tuser``
+and ``value_tuser`` are set on the first key and value beat of a frame, and
+``result_tuser`` on the first result beat of a frame. Every frame opens with one
+configuration packet on the query stream.
+
+Configuration packet
+~~~~~~~~~~~~~~~~~~~~
+
+The packet is one query beat with ``query_tuser`` and ``query_tlast`` set.
+
+============ ============== ============================================================
+Bits         Field          Meaning
+============ ============== ============================================================
+15:0         width          ``W`` in pixels
+31:16        height         ``H`` in rows
+39:32        score_scale    unsigned multiplier of the dot product
+47:40        out_scale      unsigned output gain, 128 is unity
+255:48       (reserved)     ignored
+============ ============== ============================================================
+
+A packet whose width or height is outside the legal range sets ``status_error`` and is
+otherwise ignored.
+
+Lead of keys and values
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Output row ``y`` needs key and value rows ``wy`` to ``wy+6``, and each stripe keeps eight
+key and value rows and two query rows. The engine therefore takes keys and values ahead
+of queries, by up to six band rows at the top of a band (rows 0 to 7 against query
+rows 0 and 1) and about three in steady state. The projection stage must allow that lead
+on its three outputs, which needs about 30 KB of query buffer on its side (six band rows
+of 160 queries of 32 bytes). A source that sends the three streams in lockstep stalls at
+the first band row.
+
+Arithmetic
+----------
+
+All values are integers. ``>>>`` is an arithmetic shift to the right (rounding toward
+minus infinity) and ``>>`` a logical one. For one output pixel, one head and the 49
+neighbors ``j`` of its window (in any order, since every step below is independent of
+it):
+
+1. Dot product. ``s_j = sum over c of q[c] * k_j[c]``, for the eight signed channels of
+   the head. ``s_j`` lies in -130,048 to 131,072 (18 bits signed).
+2. Scaled score. ``t_j = (s_j * score_scale) >>> 6`` (20 bits signed).
+3. Maximum. ``m = max over j of t_j``.
+4. Exponent. ``d_j = m - t_j`` is at least 0. With ``i = d_j >> 4``, ``f = d_j & 15``,
+   ``seg = f >> 2`` and ``r = f & 3``, the weight is
+   ``e_j = (BASE[seg] - SLOPE[seg] * r) >> i`` for ``i`` below 16, and 0 otherwise. This
+   is 2 to the power of ``-d_j/16``, scaled by 32,768, in four linear segments of width 4
+   per octave.
+
+   ===== ====== =======
+   seg   BASE   SLOPE
+   ===== ====== =======
+   0     32768  1303
+   1     27554  1096
+   2     23170  922
+   3     19484  775
+   ===== ====== =======
+
+5. Exponent sum. ``S = sum over j of e_j`` (unsigned, at most 1,605,632, 21 bits). The
+   neighbor with the maximum has ``e = 32,768``, so ``S`` is at least 32,768.
+6. Value sums. ``A_c = sum over j of e_j * v_j[c]`` for each channel ``c`` (30 bits
+   signed).
+7. Reciprocal. ``R = floor(2^30 / S)``, from 668 to 32,768 (16 bits unsigned), one per
+   head, shared by its eight channels.
+8. Requantization. ``out[c] = sat8((A_c * R * out_scale + 2^36) >>> 37)``, where
+   ``sat8`` limits to -128 to 127. ``A_c * R / 2^30`` is the weighted mean of the values,
+   and ``out_scale / 128`` the gain, so the result rounds half up.
+
+The reference model (``model/nae_model.sv``) computes exactly these steps, and the
+testbench compares every result beat with it.
+
+Errors
+------
+
+``status_error`` is set by any of the events below and stays set until a core reset. The
+engine goes on as described in each case.
+
+=========================================== ===============================================
+Event                                       What the engine does
+=========================================== ===============================================
+Packet before the current frame's last      Aborts the frame (below) and starts the new one
+query                                       with this packet
+Packet with illegal width or height         Ignores the packet. If no frame is in flight,
+                                            queries, keys and values are discarded until a
+                                            legal packet and its marked key and value beat
+``tlast`` set where the count does not end  Goes on by its own count, so the beat is taken
+a band row, or clear where it does          as if ``tlast`` were right
+``key_tuser`` and ``value_tuser`` differ,   Goes on by its own count and takes the beat as
+or either is set on a beat that does not    data
+open a frame
+=========================================== ===============================================
+
+The ingress takes a key beat and a value beat only together, so the two streams never
+slip against each other. It counts band rows and columns from the configuration and never
+trusts ``tlast`` or ``tuser`` for position, apart from the realignment below.
+
+Abort
+~~~~~
+
+A packet that arrives before the last query of the frame in flight aborts that frame. The
+ingress sets ``status_error``, closes all three inputs and holds the packet. The egress
+finishes any result beat already offered on the result port and offers no more. The top
+then clears the stripes, the distribution bus, the egress and the ingress counters for 16
+cycles, as a core reset does, but keeps ``status_error``. The held packet then starts the
+new frame. Results of the aborted frame that were not yet offered are lost.
+
+Realignment
+~~~~~~~~~~~
+
+After a core reset or an abort the key and value streams may still be in the middle of a
+frame. The ingress accepts and drops key and value beats until one with ``key_tuser``
+set, and holds that beat until the configuration of its frame has been accepted. After a
+core reset it also drops queries until a configuration packet. The first beats after
+realignment are thus the first pixel of a new frame on every stream.
+
+Resets
+------
+
+``rst_n`` and ``pix_rst_n`` are asynchronous inputs, each synchronized by two flops into
+its own domain. Inside, every reset is synchronous, because ASAP7's scan flops have no
+asynchronous reset. In test mode the synchronized resets are held inactive.
+
+============================ ====================================== ===========================
+                             Core reset (``rst_n``)                 Pixel reset (``pix_rst_n``)
+============================ ====================================== ===========================
+Minimum length, clock        8 cycles of ``clk``                    4 cycles of ``pix_clk``
+running
+What it clears               ingress, distribution bus, stripes,    the three pass-through
+                             egress, memory test, configuration,    registers, to zero
+                             ``status_error``
+What it leaves running       the pass-through                       the whole core
+From the pin to the first    at most 3 rising edges of ``clk``      ``pix_out`` is zero at most
+refused transfer                                                    3 rising edges of
+                                                                    ``pix_clk`` after the pin
+Reset tail after release     9 cycles of ``clk`` with the inputs    none
+                             closed
+============================ ====================================== ===========================
+
+A transfer accepted before the core reset takes effect is lost. The stripes take their
+reset two cycles after the ingress, through one register in the middle channel and one at
+the stripe pin, and the nine-cycle tail covers that and the credit counts. The memory
+test request is sampled in the eighth cycle of the tail, so that its answer reaches the
+input ready flops before they open (see Test). The two resets are
+independent and may overlap in any way.
+
+Stripe
+------
+
+Line buffer
+~~~~~~~~~~~
+
+Each stripe holds eight ``fakeram_256x64`` macros, one per head for keys and one per head
+for values. A word is one head-slice of one pixel (eight INT8 channels, 64 bits). The
+line buffer keeps 26 columns (the stripe's 20 and three halo columns on each side) of
+eight rows.
+
+============ ============================== =============================================
+Words        Key macro ``h``                Value macro ``h``
+============ ============================== =============================================
+0 to 207     key of row slot ``n``, local   value of row slot ``n``, local column
+             column ``l``, at ``26n + l``   ``l``, at ``26n + l``
+208 to 247   queries of two band rows, at   results of two band rows, at
+             ``208 + 20p + i``              ``208 + 20p + i``
+248 to 255   unused                         unused
+============ ============================== =============================================
+
+Local column ``l`` runs from 0 to 25, with output column ``i`` of the stripe at ``l =
+i + 3``. Row slots follow a running count of stored band rows, so a band row of keys goes
+to slot ``count mod 8`` and frame heights that are not a multiple of eight work. ``p`` is
+the parity of the band row's running count. A key and value row slot is freed once the
+value pass of the last output row that reads it has passed it. At the frame's left and
+right edges the missing halo columns are never written and never read.
+
+Read schedule
+~~~~~~~~~~~~~
+
+Lane 0 computes pixel ``x`` and lane 1 pixel ``x+1`` of the same row. The schedule runs
+in steps of 196 for each pixel pair and advances one step per cycle unless it stands
+still. For head ``h``, lane 0 reads its 49 keys from key macro ``h`` in steps ``49h`` to
+``49h+48``, taking first the window column that lane 1 does not use. Every key that lane
+1 also needs reaches lane 1 through one register, so lane 1 sees those 42 keys one step
+later and then reads its own seven keys, of its last window column, in steps ``49h+50``
+to ``49h+56``. At that time lane 0 reads key macro ``h+1``, so no macro is read twice in
+one step. Each key macro is busy for 56 steps in every 196. At a frame edge, where both
+lanes have the same window, lane 0 reads the window column that lane 1 reads itself first
+and the pattern is unchanged.
+
+The value pass of a head needs the maximum of all 49 of its scores, so value reads follow
+the key pattern 60 steps later on the value macros. That covers the 49 steps of the head
+and the eight cycles or fewer that a lane needs from its last key to the final maximum,
+with three to spare. Each lane keeps the scores of those 60 steps in a buffer of 64.
+
+Moves that stall
+~~~~~~~~~~~~~~~~
+
+A key and value pixel (512 bits, four beats) is written into all eight macros in one
+cycle. A query pixel is written into the four key macros, and a result pixel is read from
+the four value macros, each in one cycle. In such a cycle the schedule stands still, and
+every read already issued goes on through the pipeline. Query reads (each lane's next
+pixel, one word per head) and result writes (one word per head as each head finishes) use
+cycles in which their macro is idle, so they never stall. A stripe receives about 2.6 key
+and value pixels and two query pixels, and sends two result pixels, per 196 steps.
+
+Pipelining
+~~~~~~~~~~
+
+Each macro's read data is registered next to the macro before it fans out to both lanes.
+In each lane the running maximum, the exponent sum and each value accumulator are
+one-cycle loops, and everything else is pipelined. The reciprocal is a restoring division
+over 16 cycles, once per head and lane, which the 49 cycles of a head leave room for.
+
+Configuration in the stripe
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The configuration beat reaches every stripe before any key, value or query beat of its
+frame. Each stripe holds it as pending, and each part of the stripe (key and value input,
+query input, schedule, output) takes it at its own frame boundary, the schedule when the
+new frame's first output row starts. The egress does the same.
+
+Clocks and modes
+----------------
+
+============== ========= ========== ============ =========================================
+Clock          Port      SDC name   Period       Use
+============== ========= ========== ============ =========================================
+Core           clk       core_clk   677.9 ps     everything but the pass-through
+Pixel bus      pix_clk   pix_clk    833.3 ps     pass-through only, asynchronous to core
+Scan reference scan_clk  scan_ref   1000 ps      shift clock generator only
+Shift clocks   (inside)  scan_clk0  4000 ps      shift and capture, one per group
+                         to 3
+============== ========= ========== ============ =========================================
+
+Setup uncertainty is 20 ps on the core clock, 25 ps on the pixel clock and 120 ps on the
+shift clocks, and hold uncertainty is 8 ps on all of them.
+
+=========== =========== ========= ==================================================
+Mode        test_mode   scan_en   Clocks
+=========== =========== ========= ==================================================
+func        0           0         core and pixel clocks, shift clock generator held
+                                  at its start state
+shift       1           1         group clocks, staggered
+capture     1           0         group clocks, staggered, one pulse each
+=========== =========== ========= ==================================================
+
+Shift stagger
+~~~~~~~~~~~~~
+
+The stripes form four shift groups by column, group ``g`` holding stripes ``g`` and
+``g+4``, and the top's flops and the pass-through belong to group 0. ``scan_clk`` carries
+a reference at four times the shift rate. A two-flop Johnson counter (``a`` and ``b``,
+next state ``a = not b`` and ``b = a``) turns it into four 250 MHz clocks, ``a``, ``b``,
+``not a`` and ``not b`` for groups 0 to 3. From the start state 00, reference pulse
+``g+1`` raises the clock of group ``g``, so the groups rise 1.0 ns apart at every corner,
+independent of cell delay and duty cycle. Group ``g`` takes its own clock in shift and in
+capture, so no clock is switched when ``scan_en`` changes, and a capture cycle pulses the
+groups in the order 0 to 3. ``test_mode`` selects between the core clock and the group
+clocks and changes only with both stopped.
+
+The counter is off the scan chains, so it has a defined start. It is reset synchronously
+to 00 on every reference pulse while ``test_mode`` is 0. The tester must give at least two
+``scan_clk`` pulses with ``test_mode`` at 0, stop the reference, and only then raise
+``test_mode``. In test mode it starts and stops the reference only after whole multiples
+of four pulses, so the counter is always back at 00 when ``scan_en`` changes.
+
+The group clocks are generated clocks of one source, so the timer pairs each launch with
+the next edge of the capturing group. A functional path from group 0 into group 3 has
+3 ns, and one from group 3 back into group 0 has 1 ns. A scan chain that crossed from an
+earlier group into a later one would race, since the later flop would take the new bit.
+Every chain therefore stays inside one stripe or inside the top.
+
+Test
+----
+
+Every flop is on a scan chain except the reset synchronizer stages and the shift clock
+generator. Each stripe has sixteen chains and the top has sixteen, none longer than 700
+flops. The 774 pass-through flops take group 0's clock in test mode and fill two top
+chains of their own. Scan flops are swapped after the floorplan and stitched by location
+after the first global placement. Clock gates sit in a wrapper around the ASAP7 ICG cell
+with ``scan_en`` on its test enable, and the synchronized reset opens every clock gate so
+that no flop misses it. In test mode the macros are disabled and their read data is forced
+to zero before the read registers, so capture sees no unknown value.
+
+Memory test
+~~~~~~~~~~~
+
+Each stripe's controller runs a March C- test (up w0; up r0 w1; up r1 w0; down r0 w1;
+down r1 w0; down r0) over all 256 words of its eight macros at once, on the core clock,
+with data patterns of all zeros and all ones. It reports done and fail to the top, which
+gives ``mbist_done`` when all stripes are done and one ``mbist_fail`` bit per stripe.
+
+The test destroys the line buffer, so it only runs when nothing is stored.
+``mbist_start`` is sampled in the eighth cycle of the core reset tail, while the inputs are
+still closed and the stripes empty. If it is high then and ``test_mode`` is 0, the test
+runs, the inputs stay closed, and the result holds until the next core reset. Otherwise
+it is ignored until the next core reset.
+
+Floorplan
+---------
+
+The outline is about twice as wide as tall, with a first estimate of 566 x 278 um. The
+stripe may come out 10 to 15% larger than estimated, since ASAP7 adders and XORs are
+large, and the outline is fixed from the first full pass at RTL freeze.
+
+The stripes sit in two rows of four, stripes 0 to 3 in the top row and 4 to 7 in the
+bottom row, west to east. The bottom row is placed R0 and the top row MX, so each stripe's
+north edge faces the middle channel.
+
+=================================== ============ ==========================================
+Region                              Size         Contents
+=================================== ============ ==========================================
+West strip                          about 30 um  query, key and value pins, clk, rst_n,
+                                                 ingress
+Middle channel                      at most      distribution bus and its register stages,
+                                    12 um        clock hub, pass-through second register,
+                                                 clock and reset trunks
+Channels between stripe columns     at most      clock branches and scan routing
+                                    12 um
+North strip                         about 25 um  egress merge, result pins over columns 0
+                                                 and 1, pass-through third register and
+                                                 ``pix_out`` over column 2
+South strip                         about 15 um  ``pix_in``, ``pix_clk``, ``pix_rst_n``
+                                                 under column 2, pass-through first
+                                                 register
+East strip                          about 20 um  test pins, scan clock entry
+=================================== ============ ==========================================
+
+The top routes on M1 to M7 and crosses stripes only on M7, which is vertical. The
+distribution bus therefore runs horizontally in the middle channel, while every stripe
+output rises on M7 over the top-row stripe of its column into the north strip. The
+pass-through crosses stripes 6 and 2 on M7 at the same x on both edges.
+
+Each stripe is about 120 x 113 um. Functional pins lie on the stripe's north edge and test
+pins on its south edge. The four key macros form a back-to-back pair of columns, two
+macros high, west of center, and the four value macros a second pair east of center, so
+that every pin edge faces logic rows. The lanes sit between the pairs and spill into the
+band along the north edge, which also holds input staging and output buffering. The
+memory test lies along the south edge. Macro orientations are R0 and MY only, and every
+macro pin edge has at least 8 um of rows in front of it for read registers and hold
+buffers.
+
+Power
+-----
+
+VDD and VSS bumps alternate on a 50 um array over the whole outline. The top's grid is M9
+and M8 straps, with vertical M7 straps over the stripes (about 10% of M7) that land on the
+stripes' M6 straps, since M6 and M8 are both horizontal and one of the two stripe rows
+would otherwise meet no M8 strap. Each bump feeds at least 10 um of M9. Each stripe's grid
+is M1 and M2 rails with M5 and M6 straps, and its power pins are the M6 straps.
+
+The static drop budget is 3% at 1.25 times the workload power. We split it into 2.0% for
+the top and 1.0% for the stripe, since their drops add, so the sign-off limits at the
+simulated power are 1.6% and 0.8%. Shift power comes from a simulation that shifts
+alternating ones and zeros through every chain, and is held to the same split. A macro
+accessed in every cycle counts 3 mW, pro rata.
+
+Budgets
+-------
+
+==================================================== ======================================
+Path                                                 Budget
+==================================================== ======================================
+Query, key, value input port to first flop           678 - 270 - 20 = 388 ps
+Last flop to result port                             678 - 305 - 20 = 353 ps
+Pass-through port to register, register to port      833 - 415 - 25 = 393 ps
+Macro clock to registered read data                  218 ps typical view, with 10% derate
+Shift group spacing at the flops                     1.0 ns, within 0.15 ns, at the slow,
+                                                     typical and fast corners
+SLVT share                                           at most 28% of instances
+Hold buffers                                         under 7% of cell area
+Stripe utilization                                   63% on the routed stripe
+Static IR drop                                       1.6% top and 0.8% stripe at the
+                                                     simulated power
+==================================================== ======================================
+
+Port budgets are counted from the mean clock arrival at the port registers, which must
+stay within 30 ps of that mean.
