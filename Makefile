@@ -1,0 +1,98 @@
+BUILD := build
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+PYTHON := python3
+
+.PHONY: all synth synth-stripe synth-top equiv equiv-stripe equiv-top clean-stripe clean-top help FORCE
+.DELETE_ON_ERROR:
+.PRECIOUS: $(BUILD)/%/1_synth.inputs $(BUILD)/%/equiv.inputs
+
+all: synth equiv
+
+# LIBRARIES
+# Slow corner, LVT first. The macro's view comes last because the first file sets the units.
+VT_FLAVOURS := LVT RVT SLVT
+SLOW_LIBS := $(foreach vt,$(VT_FLAVOURS), \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+MACRO_LIB := $(LIB_DIR)/fakeram_256x64.lib
+CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+# Scan flops and clock gates are placed by later steps or by hand. DFFHQx4 and the flops with asynchronous controls
+# have no scan twin, no register takes a falling edge, and the platform bars the smallest drive strengths to ease
+# congestion.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*
+KEEP_CELLS := *u_icg *u_select_inv *u_mux *u_phase_drive*
+
+# SOURCES
+# The design files name the RTL where they exist; the wildcard serves until then.
+design_files = $(filter-out model/% tb/% tests/%,$(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $1))
+STRIPE_RTL := $(if $(wildcard designs/nae_stripe.json),$(call design_files,designs/nae_stripe.json),$(wildcard rtl/*.v))
+TOP_RTL := $(if $(wildcard design.json),$(call design_files,design.json),$(wildcard rtl/*.v))
+
+# CONTENT STAMPS
+# A stamp holds the hashes of a stage's inputs and its settings, and is rewritten only when they change, so that a
+# stage reruns on new content and never on a new date alone.
+define refresh_stamp
+	@mkdir -p $(dir $1)
+	@{ sha256sum $2; printf '%s\n' '$(strip $3)'; } > $1.new
+	@if cmp -s $1.new $1; then rm -f $1.new; else mv $1.new $1; echo "$1: inputs changed"; fi
+endef
+
+include tools/tools.mk
+
+# LEVELS
+$(BUILD)/nae_stripe/%: LEVEL_TOP := nae_stripe
+$(BUILD)/nae_stripe/%: LEVEL_RTL := $(STRIPE_RTL)
+$(BUILD)/nae_stripe/%: LEVEL_SDC := constraints/nae_stripe.func.sdc
+$(BUILD)/nae_stripe/%: LEVEL_BLACKBOX :=
+$(BUILD)/nae_stripe/%: LEVEL_CLOCKS := clk
+
+$(BUILD)/nae_top/%: LEVEL_TOP := nae_top
+$(BUILD)/nae_top/%: LEVEL_RTL := $(TOP_RTL)
+$(BUILD)/nae_top/%: LEVEL_SDC := constraints/nae_top.func.sdc
+$(BUILD)/nae_top/%: LEVEL_BLACKBOX := nae_stripe
+$(BUILD)/nae_top/%: LEVEL_CLOCKS := clk pix_clk scan_clk
+
+# SYNTHESIS
+$(BUILD)/%/1_synth.inputs: FORCE
+	$(call refresh_stamp,$@,$(LEVEL_RTL) $(LEVEL_SDC) $(SYNTH_SCRIPT) $(SLOW_LIBS) $(MACRO_LIB),$(SYNTH_VERSION) $(LEVEL_TOP) $(LEVEL_BLACKBOX) $(DONT_USE_CELLS) $(KEEP_CELLS) $(SYNTH_SETTINGS))
+
+synth: synth-stripe synth-top
+synth-stripe: $(BUILD)/nae_stripe/1_synth.v
+synth-top: $(BUILD)/nae_top/1_synth.v
+
+# EQUIVALENCE
+$(BUILD)/%/equiv.inputs: $(BUILD)/%/1_synth.v FORCE
+	$(call refresh_stamp,$@,$(BUILD)/$*/1_synth.v $(BUILD)/$*/1_synth.ref.v $(BUILD)/$*/1_synth.ref.v.boxes $(SLOW_LIBS) $(MACRO_LIB),$(EQUIV_VERSION) $(LEVEL_CLOCKS) $(EQUIV_SETTINGS))
+
+equiv: equiv-stripe equiv-top
+equiv-stripe: $(BUILD)/nae_stripe/equiv.pass
+equiv-top: $(BUILD)/nae_top/equiv.pass
+
+# PHYSICAL STAGES
+-include flow/flow.mk
+
+ifeq ($(wildcard flow/flow.mk),)
+PHYSICAL_STAGES := floorplan pdn scan place cts route final
+$(foreach stage,$(PHYSICAL_STAGES),$(stage)-stripe $(stage)-top):
+	@echo "$@: the physical flow (flow/flow.mk) is not in this checkout"
+	@exit 1
+.PHONY: $(foreach stage,$(PHYSICAL_STAGES),$(stage)-stripe $(stage)-top)
+endif
+
+clean-stripe:
+	rm -rf $(BUILD)/nae_stripe
+clean-top:
+	rm -rf $(BUILD)/nae_top
+
+help:
+	@echo "synth-stripe synth-top   synthesis into $(BUILD)/<level>/1_synth.v"
+	@echo "equiv-stripe equiv-top   equivalence of each netlist against the RTL"
+	@echo "clean-stripe clean-top   remove a level's build folder"
+
+FORCE:
