@@ -1,0 +1,33 @@
+source flow/common.tcl
+load_stage 4_scan
+set_routing_layers -signal $routing_layers
+
+# GLOBAL PLACEMENT
+# The scan stage's placement is the start, so the stitched chains keep their order.
+global_placement -timing_driven -skip_initial_place -density $place_density
+
+# DESIGN REPAIR
+# scan_en and test_mode are constant in func mode, and get their buffer trees only when
+# asked for by name.
+estimate_parasitics -placement
+repair_design -case_ports
+repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_R/L
+repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_R/H
+
+# TIMING REPAIR
+# A first legal placement gives repair real positions to size and buffer from.
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+# LEGAL PLACEMENT
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# TIMING
+estimate_parasitics -placement
+report_stage 5_place
+report_scan_enable
+save_stage 5_place
+write_def $build_dir/5_place.def

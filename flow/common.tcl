@@ -1,0 +1,191 @@
+# LEVEL AND FOLDERS
+set level $::env(LEVEL)
+set build_dir build/$level
+if {[info exists ::env(BUILD_DIR)]} {
+  set build_dir $::env(BUILD_DIR)
+}
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+source flow/$level/settings.tcl
+
+set threads 4
+if {[info exists ::env(NUM_THREADS)]} {
+  set threads $::env(NUM_THREADS)
+}
+set_thread_count $threads
+suppress_message PPL 70
+
+# LIBRARIES
+set vt_tag {R L SL}
+set vt_name {RVT LVT SLVT}
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach tag $vt_tag {
+  read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+foreach view $block_lefs {
+  read_lef $view
+}
+
+foreach vt $vt_name {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*] {
+      read_liberty $lib
+    }
+  }
+}
+read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+foreach view $block_libs {
+  read_liberty $view
+}
+
+# CONSTRAINTS AND WIRES
+set sdc_func constraints/$level.func.sdc
+if {[info exists ::env(SDC_FUNC)]} {
+  set sdc_func $::env(SDC_FUNC)
+}
+
+proc read_func_constraints {} {
+  global sdc_func platform
+  read_sdc $sdc_func
+  source $platform/setRC.tcl
+  # The platform gives M8 and M9 no resistance, which stops the grid's drop analysis.
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  global signal_wire_layer
+  if {[info exists signal_wire_layer]} {
+    set_wire_rc -signal -layer $signal_wire_layer
+  }
+  set_timing_derate -early 0.95
+  set_timing_derate -late 1.05
+}
+
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+
+# STAGE DATABASES
+proc load_stage {name} {
+  global build_dir dont_use
+  read_db $build_dir/$name.odb
+  read_func_constraints
+  set_dont_use $dont_use
+}
+
+proc save_stage {name} {
+  global build_dir
+  write_db $build_dir/$name.odb
+}
+
+proc report_stage {name} {
+  global report_dir
+  report_design_area > $report_dir/$name.area.rpt
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report_dir/$name.setup.rpt
+  report_wns > $report_dir/$name.summary.rpt
+  report_tns >> $report_dir/$name.summary.rpt
+  report_design_area >> $report_dir/$name.summary.rpt
+  puts "[string toupper $name]: wns [format %.1f [sta::worst_slack -max]] ps, tns [format %.1f [sta::total_negative_slack -max]] ps"
+}
+
+# SCAN CELLS
+proc scan_twin {master_name} {
+  if {[regexp {^DFF([HL])QN(x[0-9]+)_ASAP7_75t_(R|L|SL)$} $master_name all edge drive vt]} {
+    return SDF${edge}${drive}_ASAP7_75t_$vt
+  }
+  return ""
+}
+
+proc scan_excluded {inst_name} {
+  global scan_exclude
+  foreach pattern $scan_exclude {
+    if {[string match $pattern $inst_name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# GRID SNAPPING
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}
+
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports -quiet $pattern] {
+      lappend names [get_name $port]
+    }
+  }
+  return [lsort -dictionary -unique $names]
+}
+
+# Spreads ports evenly between two points of one die edge, on the layer's tracks.
+proc place_pins_along {ports edge from to layer} {
+  global die_width die_height
+  set count [llength $ports]
+  if {$count == 0} {
+    return
+  }
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set pitch [expr {[$tech_layer getPitch] / 1000.0}]
+  set step [expr {($to - $from) / double($count)}]
+  set i 0
+  foreach port $ports {
+    set along [snap_down [expr {$from + ($i + 0.5) * $step}] $pitch]
+    switch $edge {
+      north {set location [list $along $die_height]}
+      south {set location [list $along 0]}
+      west {set location [list 0 $along]}
+      east {set location [list $die_width $along]}
+    }
+    place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+    incr i
+  }
+}
+
+# Counts the buffers and inverters between the scan enable port and the scan flops.
+proc report_scan_enable {} {
+  global scan_enable report_dir
+  set block [ord::get_db_block]
+  set pending [list [list [[$block findBTerm $scan_enable] getNet] 0]]
+  set cells 0
+  set largest 0
+  set depth 0
+  set flops 0
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] net level
+    set pending [lrange $pending 1 end]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|HB|INV)} $master]} {
+        incr cells
+        lappend pending [list [[$inst getFirstOutput] getNet] [expr {$level + 1}]]
+      } elseif {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SE"} {
+        incr flops
+        if {$level > $depth} {
+          set depth $level
+        }
+      }
+    }
+    if {$loads > $largest} {
+      set largest $loads
+    }
+  }
+  set text "SCAN ENABLE: $flops scan flops behind $cells buffers and inverters, $depth levels, largest fanout $largest"
+  puts $text
+  set file [open $report_dir/scan_enable.rpt w]
+  puts $file $text
+  close $file
+}

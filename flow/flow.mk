@@ -1,0 +1,85 @@
+# PLACE AND ROUTE STAGES
+# The router's command line comes from the tool include as PNR.
+PNR_RUN = $(PNR) -exit
+OPENROAD ?= openroad
+PYTHON ?= python3
+NUM_THREADS ?= 4
+export NUM_THREADS
+
+FLOW_COMMON := flow/common.tcl flow/%/settings.tcl
+
+define run_stage
+	@test -n "$(PNR)" || { echo "PNR is not set by the tool include"; exit 1; }
+	LEVEL=$* $(PNR_RUN) flow/$(1).tcl > build/$*/$(1).log 2>&1 || { tail -20 build/$*/$(1).log; exit 1; }
+endef
+
+# Each stage restarts from the database of the one before, so none is removed as an
+# intermediate file.
+.PRECIOUS: build/%/2_floorplan.odb build/%/3_pdn.odb build/%/4_scan.odb build/%/5_place.odb \
+  build/%/5_place.png
+
+build/%/2_floorplan.odb: build/%/1_synth.v flow/2_floorplan.tcl flow/%/floorplan.tcl $(FLOW_COMMON) constraints/%.func.sdc
+	$(call run_stage,2_floorplan)
+
+build/%/3_pdn.odb: build/%/2_floorplan.odb flow/3_pdn.tcl flow/%/pdn.tcl flow/bumps.tcl $(FLOW_COMMON)
+	$(call run_stage,3_pdn)
+
+build/%/4_scan.odb: build/%/3_pdn.odb flow/4_scan.tcl $(FLOW_COMMON)
+	$(call run_stage,4_scan)
+
+build/%/5_place.odb: build/%/4_scan.odb flow/5_place.tcl $(FLOW_COMMON)
+	$(call run_stage,5_place)
+
+# The top reads the placed stripe's abstract and timing model.
+build/nae_top/2_floorplan.odb: build/nae_stripe/nae_stripe.lef build/nae_stripe/nae_stripe_slow.lib
+
+# STRIPE VIEWS
+build/nae_stripe/views.sdc: constraints/nae_stripe.func.sdc
+	grep -v set_driving_cell $< > $@
+
+build/nae_stripe/nae_stripe.lef build/nae_stripe/nae_stripe_slow.lib &: build/nae_stripe/5_place.odb build/nae_stripe/views.sdc flow/views.tcl
+	LEVEL=nae_stripe STAGE=5_place $(PNR_RUN) flow/views.tcl > build/nae_stripe/views.log 2>&1 || { tail -20 build/nae_stripe/views.log; exit 1; }
+
+# PLACED DEF AND PICTURE
+# Pattern targets cannot be phony, or make skips their rules.
+.PHONY: stripe-views
+place-def-%:
+	LEVEL=$* STAGE=5_place $(PNR_RUN) flow/write_def.tcl > build/$*/write_def.log 2>&1 || { tail -20 build/$*/write_def.log; exit 1; }
+
+build/%/5_place.png: build/%/5_place.odb flow/picture.tcl
+	LEVEL=$* STAGE=5_place QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > build/$*/picture.log 2>&1 || { tail -20 build/$*/picture.log; exit 1; }
+
+picture-%: build/%/5_place.png
+	@echo "wrote $<"
+
+stripe-views: build/nae_stripe/nae_stripe.lef build/nae_stripe/nae_stripe_slow.lib
+
+place-%: build/%/5_place.odb
+	@grep -h "wns\|SCAN" build/$*/*.log | grep -v "^\[" || true
+
+# FLOORPLAN AND SCAN CHECK
+.PHONY: check-floorplan-nae_stripe check-floorplan-nae_top check-floorplan-cases
+check-floorplan-nae_stripe: build/nae_stripe/5_place.odb
+	$(PYTHON) scripts/check_floorplan.py --level nae_stripe --def build/nae_stripe/5_place.def \
+	  --settings flow/nae_stripe/settings.tcl
+
+check-floorplan-nae_top: build/nae_top/5_place.odb
+	$(PYTHON) scripts/check_floorplan.py --level nae_top --def build/nae_top/5_place.def \
+	  --settings flow/nae_top/settings.tcl --lef build/nae_stripe/nae_stripe.lef
+
+# Each bad case misses one target and must fail the check, and the good case must pass. The cases are
+# generated into the build folder, so no layout file is committed.
+FLOORPLAN_CASES := build/floorplan-cases
+check-floorplan-cases:
+	$(PYTHON) tests/cases/floorplan/make_case.py --out $(FLOORPLAN_CASES)
+	$(PYTHON) scripts/check_floorplan.py --level nae_stripe --def $(FLOORPLAN_CASES)/good.def \
+	  --settings flow/nae_stripe/settings.tcl --lef $(FLOORPLAN_CASES)/case.lef
+	for bad in bad_orient bad_pin bad_chain; do \
+	  if $(PYTHON) scripts/check_floorplan.py --level nae_stripe --def $(FLOORPLAN_CASES)/$$bad.def \
+	    --settings flow/nae_stripe/settings.tcl --lef $(FLOORPLAN_CASES)/case.lef; then \
+	    echo "the floorplan check passed $$bad.def"; exit 1; fi; \
+	done
+
+.PHONY: floorplan-cases
+floorplan-cases:
+	$(PYTHON) tests/cases/floorplan/make_case.py --out $(FLOORPLAN_CASES)

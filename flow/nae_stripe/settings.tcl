@@ -1,0 +1,40 @@
+set block_lefs {}
+set block_libs {}
+
+# FLOORPLAN
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 20
+set place_utilization 0.54             ;# scan netlist over free core, leaves room for tree and repair
+set core_aspect 0.94                   ;# height over width
+set core_margin 1.08
+set macro_halo 1.08
+set macro_stack_gap 2.16               ;# between the two macros of a column
+set outer_rows 10.8                    ;# west and east of the pairs, halo included
+set south_band 8.64                    ;# memory test under the macros
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+
+# POWER GRID
+set rail_width 0.018
+set m5_strap_width 0.216
+set m5_strap_pitch 4.32
+set m6_strap_width 0.288
+set m6_strap_pitch 4.32
+
+# SCAN
+set scan_chains 16
+set scan_max_length 700
+set scan_order columns                 ;# chains rise from the south edge and come back
+set scan_exclude {}
+set scan_groups {{stripe * 16}}         ;# name, flops, chains
+set scan_port_in scan_in
+set scan_port_out scan_out
+set scan_enable scan_en
+
+# PLACEMENT
+set setup_margin 5
+set routing_layers M2-M6
+set routing_layer_max M6
+set supply_layer_max M6
+set place_density 0.62

@@ -1,0 +1,33 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# TOP GRID
+# M5 and M6 stop at the stripes, whose own straps lie there. M7 runs over the whole
+# outline and lands on the stripes' M6 pins, since M8 alone would miss the mirrored row.
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid top -layer M5 -width $m5_strap_width \
+  -spacing [expr {$m5_strap_pitch / 2 - $m5_strap_width}] -pitch $m5_strap_pitch -offset 1.0
+add_pdn_stripe -grid top -layer M6 -width $m6_strap_width \
+  -spacing [expr {$m6_strap_pitch / 2 - $m6_strap_width}] -pitch $m6_strap_pitch -offset 1.0
+add_pdn_stripe -grid top -layer M7 -width $m7_strap_width \
+  -spacing [expr {$m7_strap_pitch / 2 - $m7_strap_width}] -pitch $m7_strap_pitch -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width $upper_strap_width \
+  -spacing $upper_strap_width -pitch $upper_strap_pitch -offset [expr {$upper_strap_pitch / 2 - 1.5 * $upper_strap_width}]
+add_pdn_stripe -grid top -layer M9 -width $upper_strap_width \
+  -spacing $upper_strap_width -pitch $upper_strap_pitch -offset [expr {$upper_strap_pitch / 2 - 1.5 * $upper_strap_width}]
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# Vias at the default pitch break the spacing rules of V6 and V8.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# STRIPES
+define_pdn_grid -name stripes -macro -cells nae_stripe -voltage_domains CORE -halo 0
+add_pdn_connect -grid stripes -layers {M6 M7} -cut_pitch 0.078

@@ -1,0 +1,52 @@
+set stripe_dir build/nae_stripe
+if {[info exists ::env(STRIPE_DIR)]} {
+  set stripe_dir $::env(STRIPE_DIR)
+}
+set block_lefs [list $stripe_dir/nae_stripe.lef]
+set block_libs [list $stripe_dir/nae_stripe_slow.lib]
+
+# FLOORPLAN
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 20
+set core_margin 1.08
+set macro_halo 1.08
+set west_strip 30.24
+set east_strip 19.872
+set north_strip 25.92
+set south_strip 15.12
+set middle_channel 11.88
+set column_channel 11.664
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+
+# POWER GRID
+set rail_width 0.018
+set m5_strap_width 0.216
+set m5_strap_pitch 4.32
+set m6_strap_width 0.288
+set m6_strap_pitch 4.32
+set m7_strap_width 0.544
+set m7_strap_pitch 10.88                ;# a VDD and a VSS strap, 10% of M7
+set upper_strap_width 1.6
+set upper_strap_pitch 25.0              ;# two pairs to each bump column
+set bump_pitch 50.0
+set bump_feed_um 12.0                   ;# M9 under each bump that feeds the grid
+
+# SCAN
+set scan_chains 16
+set scan_max_length 700
+set scan_order rows                    ;# chains leave from the east edge and come back
+set scan_exclude {*reset_sync* *shift_clock_gen*}
+set scan_groups {{passthru u_passthru* 2} {core * 14}}  ;# name, flops, chains
+set scan_port_in scan_in
+set scan_port_out scan_out
+set scan_enable scan_en
+
+# PLACEMENT
+set setup_margin 5
+set signal_wire_layer M6               ;# top nets are long and leave the rows for M4 to M7
+set routing_layers M2-M7
+set routing_layer_max M7
+set supply_layer_max M9
+set place_density 0.55
