@@ -52,9 +52,14 @@ set_output_delay {*}$outside -min 0 $result_outputs
 
 # CONTROL AND TEST
 # Every core group runs on core_clk in functional mode, so the scan bits of all stripes are timed against it too.
+# Top chains 0 and 1 hold only pass-through flops, which run on pix_clk, and are timed with the pixel bus below.
 set control_budget [expr {0.4 * $core_period}]
-set control_inputs [get_ports {mbist_start scan_en test_mode scan_in[*]}]
-set control_outputs [get_ports {status_error mbist_done mbist_fail[*] scan_out[*]}]
+set core_scan_bits {}
+for {set bit 2} {$bit < 144} {incr bit} {
+    lappend core_scan_bits $bit
+}
+set control_inputs [get_ports [concat {mbist_start scan_en test_mode} [lmap bit $core_scan_bits {string cat "scan_in\[$bit\]"}]]]
+set control_outputs [get_ports [concat {status_error mbist_done mbist_fail[*]} [lmap bit $core_scan_bits {string cat "scan_out\[$bit\]"}]]]
 set_input_delay {*}$outside -max $control_budget $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
 set_output_delay {*}$outside -max $control_budget $control_outputs
@@ -66,6 +71,11 @@ set_input_delay {*}$outside -max 415 [get_ports {pix_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {pix_in[*]}]
 set_output_delay {*}$outside -max 415 [get_ports {pix_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {pix_out[*]}]
+set pixel_scan_budget [expr {0.4 * $pixel_period}]
+set_input_delay {*}$outside -max $pixel_scan_budget [get_ports {scan_in[0] scan_in[1]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[0] scan_in[1]}]
+set_output_delay {*}$outside -max $pixel_scan_budget [get_ports {scan_out[0] scan_out[1]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[0] scan_out[1]}]
 
 # RESETS
 # rst_n is asynchronous and feeds only the first stage of its synchronizer, so one core period bounds its route.
