@@ -96,3 +96,8 @@ help:
 	@echo "clean-stripe clean-top   remove a level's build folder"
 
 FORCE:
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

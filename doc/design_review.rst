@@ -25,7 +25,7 @@ First round
      - High
      - Independent handshakes. Queries come in raster order without halo, two band rows per
        stripe wait in the key macros' spare words, and keys and values lead by up to six
-       band rows. The integration notes give the lead and the upstream buffer.
+       band rows. The integration notes give that lead and the upstream buffer.
      - Bench run ``query_holdback`` with a watchdog, and ``workload``
    * - Single-ported macros throttle the bus. Key macro ``h`` is read in steps ``49h`` to
        ``49h+56``, the four windows cover every step, and each pixel needs all eight macros.

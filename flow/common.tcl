@@ -82,6 +82,7 @@ proc report_stage {name} {
   global report_dir
   report_design_area > $report_dir/$name.area.rpt
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report_dir/$name.setup.rpt
+  check_setup -verbose > $report_dir/$name.check.rpt
   report_wns > $report_dir/$name.summary.rpt
   report_tns >> $report_dir/$name.summary.rpt
   report_design_area >> $report_dir/$name.summary.rpt

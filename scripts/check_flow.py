@@ -1,0 +1,66 @@
+#!/usr/bin/env python3
+"""Holds a flow stage's reports to clean constraints and met setup, unless signoff/pending lists the miss."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+
+def pending_keys(path):
+    keys = {}
+    if path.exists():
+        for line in path.read_text().splitlines():
+            words = line.split(None, 1)
+            if words and not line.lstrip().startswith("#"):
+                keys[words[0]] = words[1] if len(words) > 1 else ""
+    return keys
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--stage", required=True)
+    parser.add_argument("--build", default="build")
+    parser.add_argument("--pending", default="signoff/pending")
+    args = parser.parse_args()
+
+    reports = Path(args.build) / args.level / "reports"
+    pending = pending_keys(Path(args.pending))
+    failures = []
+
+    # UNCONSTRAINED ENDPOINTS AND UNMATCHED CONSTRAINTS
+    check = reports / f"{args.stage}.check.rpt"
+    if not check.exists():
+        print(f"{args.level} {args.stage}: no constraint report {check}")
+        return 1
+    problems = [line for line in check.read_text().splitlines() if line.strip() and not line.startswith("[INFO")]
+    key = f"{args.level}_{args.stage}_constraints"
+    print(f"{args.level} {args.stage}: {len(problems)} lines of constraint warnings")
+    if problems and key not in pending:
+        failures.append(f"constraint warnings, first: {problems[0]}")
+    if not problems and key in pending:
+        failures.append(f"{key} is pending but nothing fails under it")
+
+    # SETUP SLACK
+    summary = reports / f"{args.stage}.summary.rpt"
+    text = summary.read_text() if summary.exists() else ""
+    match = re.search(r"^wns max (-?[\d.]+)", text, re.M)
+    if not match:
+        print(f"{args.level} {args.stage}: no worst slack in {summary}")
+        return 1
+    wns = float(match[1])
+    key = f"{args.level}_{args.stage}_setup"
+    print(f"{args.level} {args.stage}: worst setup slack {wns:.1f} ps")
+    if wns < 0 and key not in pending:
+        failures.append(f"worst setup slack {wns:.1f} ps is negative and not pending")
+    if wns >= 0 and key in pending:
+        failures.append(f"{key} is pending but setup is met")
+
+    for failure in failures:
+        print(f"{args.level} {args.stage}: FAIL {failure}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,94 @@
+#!/usr/bin/env bash
+# Runs every landing check, two groups side by side, and ends with a count of passed and failed checks.
+set -u
+mkdir -p build/ci
+log=build/ci
+passed=0
+failed=0
+failures=""
+
+record() {
+    local name=$1 status=$2
+    if [ "$status" -eq 0 ]; then
+        passed=$((passed + 1))
+        echo "PASS  $name"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "FAIL  $name (see $log/$name.log)"
+        tail -15 "$log/$name.log"
+    fi
+}
+
+run() {
+    local name=$1
+    shift
+    "$@" > "$log/$name.log" 2>&1
+    echo $? > "$log/$name.status"
+}
+
+# FUNCTION CHECKS
+function_group() {
+    run signoff_stripe_function signoff run signoff/nae_stripe.toml --only "$SIGNOFF_FUNCTION" -j 4 --out build/signoff/ci_stripe_function
+    run signoff_top_function signoff run signoff/nae_top.toml --only "$SIGNOFF_FUNCTION" -j 4 --out build/signoff/ci_top_function
+}
+
+# FLOW CHECKS
+flow_group() {
+    run flow_stripe make place-nae_stripe stripe-views
+    if [ "$(cat $log/flow_stripe.status)" -ne 0 ]; then
+        return
+    fi
+    run flow_top make place-nae_top
+}
+
+SIGNOFF_FUNCTION=${SIGNOFF_FUNCTION:-lock,design,bench}
+function_group &
+function_pid=$!
+flow_group
+wait $function_pid
+
+for name in signoff_stripe_function signoff_top_function flow_stripe flow_top; do
+    if [ -f "$log/$name.status" ]; then
+        record $name "$(cat $log/$name.status)"
+    else
+        echo "did not run" > "$log/$name.log"
+        record $name 1
+    fi
+done
+
+# PLACED DESIGN CHECKS
+for level in nae_stripe nae_top; do
+    run stage_$level python3 scripts/check_flow.py --level $level --stage 5_place
+    record stage_$level "$(cat $log/stage_$level.status)"
+    run floorplan_$level make check-floorplan-$level
+    record floorplan_$level "$(cat $log/floorplan_$level.status)"
+done
+run floorplan_cases make check-floorplan-cases
+record floorplan_cases "$(cat $log/floorplan_cases.status)"
+
+# A stage report with negative slack that nothing lists must fail the stage check.
+mkdir -p build/ci/bad_stage/nae_stripe/reports
+printf 'wns max -12.5\n' > build/ci/bad_stage/nae_stripe/reports/5_place.summary.rpt
+: > build/ci/bad_stage/nae_stripe/reports/5_place.check.rpt
+python3 scripts/check_flow.py --level nae_stripe --stage 5_place --build build/ci/bad_stage --pending /dev/null > "$log/stage_bad_case.log" 2>&1
+if [ $? -eq 1 ]; then
+    record stage_bad_case 0
+else
+    record stage_bad_case 1
+fi
+
+# EARLY SIGN-OFF AND EQUIVALENCE
+run early_stripe signoff run signoff/nae_stripe.toml --early build/nae_stripe/5_place.def -j 4 --out build/signoff/ci_stripe_early &
+early_stripe=$!
+run early_top signoff run signoff/nae_top.toml --early build/nae_top/5_place.def -j 4 --out build/signoff/ci_top_early &
+early_top=$!
+run equiv make equiv
+wait $early_stripe $early_top
+for name in early_stripe early_top equiv; do
+    record $name "$(cat $log/$name.status)"
+done
+
+echo "failed:$failures"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
