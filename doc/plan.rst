@@ -198,11 +198,15 @@ What it leaves running       the pass-through                       the whole co
 From the pin to the first    at most 3 rising edges of ``clk``      ``pix_out`` is zero at most
 refused transfer                                                    3 rising edges of
                                                                     ``pix_clk`` after the pin
+From the pin to the result   ``result_tvalid`` is low at most 4     (no handshake)
+port going quiet             rising edges of ``clk`` after the pin
 Reset tail after release     9 cycles of ``clk`` with the inputs    none
                              closed
 ============================ ====================================== ===========================
 
-A transfer accepted before the core reset takes effect is lost. The stripes take their
+A transfer accepted before the core reset takes effect is lost. The egress takes its
+reset one register later than the ingress, so a result beat offered in the first four
+edges may still complete, and it is a correct result of the frame in flight. The stripes take their
 reset two cycles after the ingress, through one register in the middle channel and one at
 the stripe pin, and the nine-cycle tail covers that and the credit counts. The memory
 test request is sampled in the eighth cycle of the tail, so that its answer reaches the

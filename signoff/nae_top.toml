@@ -1,0 +1,47 @@
+include = "signoff/nae_top.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/nae_top/1_synth.v"
+def = "build/nae_top/8_final.def"
+gds = "build/nae_top/8_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nae_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nae_top.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/nae_top.capture.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["model/fakeram_256x64.v"]
+
+[[macro]]
+name = "nae_stripe"
+lef = "build/nae_stripe/nae_stripe.lef"
+gds = "build/nae_stripe/8_final.gds"
+lib = { slow = "build/nae_stripe/nae_stripe_slow.lib", typical = "build/nae_stripe/nae_stripe_typical.lib", fast = "build/nae_stripe/nae_stripe_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and the chains stitched after the first placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "pix_rst_n"]
+modes = ["func"]
+reason = "outside resets, each synchronized by two flops in its own domain"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "test mode changes only with every clock stopped"

@@ -1,0 +1,1310 @@
+`timescale 1ns/1ps
+// Self-checking top-level testbench of the attention engine.
+module nae_tb;
+    import nae_model::*;
+
+    localparam int STYLE_RANDOM = 0;
+    localparam int STYLE_EXTREME = 1;
+    localparam int STYLE_LATE_MAX = 2;
+
+    localparam int STALL_LIMIT = 20000;   // cycles without any transfer
+    localparam int ERROR_LATENCY = 64;    // cycles from an offending beat to status_error
+
+    // CLOCKS
+
+    real clk_period = 0.6779;
+    real pix_period = 0.8333;
+    logic clk = 1'b0;
+    logic pix_clk = 1'b0;
+    logic scan_clk = 1'b0;
+    bit scan_running = 1'b0;
+
+    initial begin
+        if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 0.6779;
+        forever #(clk_period / 2.0) clk = ~clk;
+    end
+
+    // The pixel clock runs only in the runs that judge the pass-through or need its
+    // activity, since its edges cost a fifth of the simulation time.
+    bit pix_running = 1'b0;
+
+    initial begin
+        #0.21;
+        wait (pix_running);
+        forever #(pix_period / 2.0) pix_clk = ~pix_clk;
+    end
+
+    // The reference gets a few pulses in every run so that the shift clock generator
+    // reaches its start state, and runs on only where a run asks for it.
+    initial begin
+        #0.05;
+        repeat (8) #0.5 scan_clk = ~scan_clk;
+        wait (scan_running);
+        forever #0.5 scan_clk = ~scan_clk;
+    end
+
+    // DUT
+
+    logic rst_n = 1'b0;
+    logic pix_rst_n = 1'b0;
+    logic status_error;
+
+    logic [255:0] query_tdata = '0;
+    logic query_tvalid = 1'b0;
+    logic query_tready;
+    logic query_tlast = 1'b0;
+    logic query_tuser = 1'b0;
+    logic [255:0] key_tdata = '0;
+    logic key_tvalid = 1'b0;
+    logic key_tready;
+    logic key_tlast = 1'b0;
+    logic key_tuser = 1'b0;
+    logic [255:0] value_tdata = '0;
+    logic value_tvalid = 1'b0;
+    logic value_tready;
+    logic value_tlast = 1'b0;
+    logic value_tuser = 1'b0;
+
+    logic [255:0] result_tdata;
+    logic result_tvalid;
+    logic result_tready = 1'b0;
+    logic result_tlast;
+    logic result_tuser;
+
+    logic [257:0] pix_in = '0;
+    logic [257:0] pix_out;
+
+    logic scan_en = 1'b0;
+    logic test_mode = 1'b0;
+    logic [143:0] scan_in = '0;
+    logic [143:0] scan_out;
+    logic mbist_start = 1'b0;
+    logic mbist_done;
+    logic [7:0] mbist_fail;
+
+    nae_top dut (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .status_error (status_error),
+        .query_tdata  (query_tdata),
+        .query_tvalid (query_tvalid),
+        .query_tready (query_tready),
+        .query_tlast  (query_tlast),
+        .query_tuser  (query_tuser),
+        .key_tdata    (key_tdata),
+        .key_tvalid   (key_tvalid),
+        .key_tready   (key_tready),
+        .key_tlast    (key_tlast),
+        .key_tuser    (key_tuser),
+        .value_tdata  (value_tdata),
+        .value_tvalid (value_tvalid),
+        .value_tready (value_tready),
+        .value_tlast  (value_tlast),
+        .value_tuser  (value_tuser),
+        .result_tdata (result_tdata),
+        .result_tvalid(result_tvalid),
+        .result_tready(result_tready),
+        .result_tlast (result_tlast),
+        .result_tuser (result_tuser),
+        .pix_clk      (pix_clk),
+        .pix_rst_n    (pix_rst_n),
+        .pix_in       (pix_in),
+        .pix_out      (pix_out),
+        .scan_clk     (scan_clk),
+        .scan_en      (scan_en),
+        .test_mode    (test_mode),
+        .scan_in      (scan_in),
+        .scan_out     (scan_out),
+        .mbist_start  (mbist_start),
+        .mbist_done   (mbist_done),
+        .mbist_fail   (mbist_fail)
+    );
+
+    // FAILURES
+
+    string test_name = "";
+    int errors = 0;
+    longint cycle = 0;
+
+    function automatic void fail(string message);
+        errors++;
+        if (errors <= 12) $display("BENCH ERROR cycle %0d: %s", cycle, message);
+    endfunction
+
+    // PSEUDO-RANDOM DATA
+
+    logic [63:0] random_state = 64'h9e37_79b9_7f4a_7c15;
+
+    function automatic logic [63:0] next_random();
+        random_state = random_state ^ (random_state << 13);
+        random_state = random_state ^ (random_state >> 7);
+        random_state = random_state ^ (random_state << 17);
+        return random_state;
+    endfunction
+
+    function automatic int random_below(int limit);
+        return int'(next_random() % 64'(limit));
+    endfunction
+
+    function automatic logic [7:0] random_byte(int amplitude);
+        return 8'(random_below(2 * amplitude) - amplitude);
+    endfunction
+
+    // The byte count is a variable so that the simulator keeps this loop instead of
+    // unrolling it at every call, which tripled the bench's compile time.
+    int pixel_bytes = 32;
+
+    function automatic pixel_t random_pixel(int amplitude);
+        pixel_t pixel;
+        pixel = '0;
+        for (int b = 0; b < pixel_bytes; b++) pixel[8*b +: 8] = random_byte(amplitude);
+        return pixel;
+    endfunction
+
+    function automatic pixel_t extreme_pixel(int amplitude);
+        int pick;
+        pick = random_below(10);
+        if (pick == 0) return {32{8'h80}};
+        if (pick == 1) return {32{8'h7f}};
+        if (pick < 5) return random_pixel(128);
+        return random_pixel(amplitude);
+    endfunction
+
+    // STREAMS
+
+    typedef struct {
+        logic [255:0] data;
+        logic last;
+        logic user;
+        bit flagged;        // the engine must report this beat on status_error
+        int wait_kv;        // key and value beats accepted before this one is offered
+        int wait_results;   // result beats received before this one is offered
+        int wait_phase;     // test phase before this one is offered
+        int wait_queries;   // query beats accepted before this one is offered
+        bit skipped;        // never offered
+    } beat_t;
+
+    beat_t query_beats[$];
+    beat_t key_beats[$];
+    beat_t value_beats[$];
+    int query_next = 0;
+    int key_next = 0;
+    int value_next = 0;
+    int source_gap = 0;      // percent of cycles in which a source holds its next beat back
+    int phase = 0;
+
+    function automatic beat_t make_beat(logic [255:0] data, logic last, logic user);
+        beat_t beat;
+        beat.data = data;
+        beat.last = last;
+        beat.user = user;
+        beat.flagged = 1'b0;
+        beat.wait_kv = 0;
+        beat.wait_results = 0;
+        beat.wait_phase = 0;
+        beat.wait_queries = 0;
+        beat.skipped = 1'b0;
+        return beat;
+    endfunction
+
+    // FRAMES
+
+    typedef struct {
+        int width;
+        int height;
+        int score_scale;
+        int out_scale;
+        int first_query;
+        int first_kv;
+        int first_result;
+        int first_pixel;
+        int style;
+        int results;
+        bit cut_at_tuser;   // an abort may end this frame at the next frame's first beat
+    } frame_t;
+
+    frame_t frames[$];
+    int planned_results = 0;
+    pixel_t store_query[$];
+    pixel_t store_key[$];
+    pixel_t store_value[$];
+    bit hold_queries = 1'b0;
+
+    function automatic int kv_row_beats(int width, int band);
+        int first_column;
+        int last_column;
+        first_column = 160 * band - 3;
+        if (first_column < 0) first_column = 0;
+        last_column = 160 * band + 162;
+        if (last_column > width - 1) last_column = width - 1;
+        return last_column - first_column + 1;
+    endfunction
+
+    // Queries of band row q wait for the key and value row that leads them. The lead is
+    // six rows at the top of a band (rows 0 to 7 against query rows 0 and 1) and four
+    // further down, the most that eight row slots allow without a deadlock.
+    function automatic int leading_row(int row, int height);
+        int lead;
+        if (row < 2) lead = row + 6;
+        else if (row < 4) lead = 7;
+        else lead = row + 4;
+        if (lead > height - 1) lead = height - 1;
+        return lead;
+    endfunction
+
+    function automatic void push_packet(int width, int height, int score_scale, int out_scale,
+                                        bit flagged);
+        beat_t beat;
+        logic [255:0] data;
+        data = {next_random(), next_random(), next_random(), next_random()};
+        data[15:0] = 16'(width);
+        data[31:16] = 16'(height);
+        data[39:32] = 8'(score_scale);
+        data[47:40] = 8'(out_scale);
+        beat = make_beat(data, 1'b1, 1'b1);
+        beat.flagged = flagged;
+        query_beats.push_back(beat);
+    endfunction
+
+    function automatic pixel_t late_max_key(int x, int y);
+        pixel_t pixel;
+        pixel = random_pixel(128);
+        for (int h = 0; h < HEADS; h++) begin
+            pixel[64*h +: 8] = 8'(x >> 5);
+            pixel[64*h + 8 +: 8] = 8'(x & 31);
+            pixel[64*h + 16 +: 8] = 8'(y);
+        end
+        return pixel;
+    endfunction
+
+    // The score of every neighbor is ax * column + ay * row with ax and ay positive,
+    // so the unique maximum sits at the window's last column and last row.
+    function automatic pixel_t late_max_query();
+        pixel_t pixel;
+        int ax;
+        int ay;
+        pixel = '0;
+        for (int h = 0; h < HEADS; h++) begin
+            ax = 1 + random_below(3);
+            ay = 1 + random_below(12 << h);
+            if (ay > 127) ay = 127;
+            pixel[64*h +: 8] = 8'(32 * ax);
+            pixel[64*h + 8 +: 8] = 8'(ax);
+            pixel[64*h + 16 +: 8] = 8'(ay);
+        end
+        return pixel;
+    endfunction
+
+    function automatic int head_score(pixel_t query, pixel_t key, int h, int score_scale);
+        return reference::scaled_score(reference::dot_product(reference::head_slice(query, h),
+                                                              reference::head_slice(key, h)),
+                                       score_scale);
+    endfunction
+
+    function automatic void check_late_max(pixel_t query, window_t keys, int score_scale,
+                                           int x, int y);
+        int last;
+        for (int h = 0; h < HEADS; h++) begin
+            last = head_score(query, keys[NEIGHBORS-1], h, score_scale);
+            for (int j = 0; j < NEIGHBORS - 1; j++) begin
+                if (head_score(query, keys[j], h, score_scale) >= last) begin
+                    fail($sformatf("late_max data: pixel (%0d,%0d) head %0d peaks at neighbor %0d",
+                                   x, y, h, j));
+                    return;
+                end
+            end
+        end
+    endfunction
+
+    function automatic int add_frame(int width, int height, int score_scale, int out_scale,
+                                     int style, int amplitude);
+        frame_t frame;
+        int bands;
+        int first_column;
+        int beats;
+        int row_end [];
+        beat_t beat;
+
+        bands = width / 160;
+        frame.width = width;
+        frame.height = height;
+        frame.score_scale = score_scale;
+        frame.out_scale = out_scale;
+        frame.first_query = query_beats.size();
+        frame.first_kv = key_beats.size();
+        frame.first_result = planned_results;
+        frame.first_pixel = store_query.size();
+        frame.style = style;
+        frame.results = width * height;
+        frame.cut_at_tuser = 1'b0;
+        planned_results += width * height;
+
+        for (int i = 0; i < width * height; i++) begin
+            case (style)
+                STYLE_EXTREME: begin
+                    store_query.push_back(extreme_pixel(amplitude));
+                    store_key.push_back(extreme_pixel(amplitude));
+                    store_value.push_back(extreme_pixel(128));
+                end
+                STYLE_LATE_MAX: begin
+                    store_query.push_back(late_max_query());
+                    store_key.push_back(late_max_key(i % width, i / width));
+                    store_value.push_back(random_pixel(128));
+                end
+                default: begin
+                    store_query.push_back(random_pixel(amplitude));
+                    store_key.push_back(random_pixel(amplitude));
+                    store_value.push_back(random_pixel(128));
+                end
+            endcase
+        end
+
+        // keys and values
+        row_end = new[bands * height];
+        for (int b = 0; b < bands; b++) begin
+            first_column = (b == 0) ? 0 : 160 * b - 3;
+            beats = kv_row_beats(width, b);
+            for (int y = 0; y < height; y++) begin
+                for (int i = 0; i < beats; i++) begin
+                    beat = make_beat(store_key[frame.first_pixel + y * width + first_column + i],
+                                     i == beats - 1, b == 0 && y == 0 && i == 0);
+                    key_beats.push_back(beat);
+                    beat.data = store_value[frame.first_pixel + y * width + first_column + i];
+                    value_beats.push_back(beat);
+                end
+                row_end[b * height + y] = key_beats.size();
+            end
+        end
+
+        // configuration packet and queries
+        push_packet(width, height, score_scale, out_scale, 1'b0);
+        for (int b = 0; b < bands; b++) begin
+            for (int y = 0; y < height; y++) begin
+                for (int x = 160 * b; x < 160 * b + 160; x++) begin
+                    beat = make_beat(store_query[frame.first_pixel + y * width + x],
+                                     x == 160 * b + 159, 1'b0);
+                    if (hold_queries) beat.wait_kv = row_end[b * height + leading_row(y, height)];
+                    query_beats.push_back(beat);
+                end
+            end
+        end
+
+        frames.push_back(frame);
+        return frames.size() - 1;
+    endfunction
+
+    // Result pixel (x, y) of a frame, with its neighbors in window order, column by column.
+    function automatic pixel_t expected_result(frame_t frame, int x, int y);
+        window_t keys;
+        window_t values;
+        pixel_t query;
+        int wx;
+        int wy;
+        int base;
+        wx = reference::window_start(x, frame.width);
+        wy = reference::window_start(y, frame.height);
+        base = frame.first_pixel;
+        for (int i = 0; i < SPAN; i++) begin
+            for (int j = 0; j < SPAN; j++) begin
+                keys[SPAN*i + j] = store_key[base + (wy + j) * frame.width + wx + i];
+                values[SPAN*i + j] = store_value[base + (wy + j) * frame.width + wx + i];
+            end
+        end
+        query = store_query[base + y * frame.width + x];
+        if (frame.style == STYLE_LATE_MAX) check_late_max(query, keys, frame.score_scale, x, y);
+        return reference::pixel_result(query, keys, values, frame.score_scale, frame.out_scale);
+    endfunction
+
+    // Query beat of pixel (x, y) in band b of frame f.
+    function automatic int query_index(int f, int b, int y, int x);
+        return frames[f].first_query + 1 + (b * frames[f].height + y) * 160 + x - 160 * b;
+    endfunction
+
+    function automatic int kv_index(int f, int y, int i);
+        return frames[f].first_kv + y * kv_row_beats(frames[f].width, 0) + i;
+    endfunction
+
+    // RESET MONITORS
+
+    // The edge counts change after every rising edge of clk, so that every process sees
+    // the same count at an edge. The functions below give the number of the edge being taken.
+    int core_low_edges = 0;      // rising clk edges since rst_n fell, while it is low
+    int core_high_edges = 1000;  // rising clk edges since rst_n rose
+    bit core_reset_acted = 1'b0;
+    int pix_low_edges = 0;
+    int pix_high_edges = 1000;
+    bit pix_reset_acted = 1'b0;
+
+    function automatic int core_low_edge();
+        return rst_n ? 0 : core_low_edges + 1;
+    endfunction
+
+    function automatic int core_high_edge();
+        return rst_n ? core_high_edges + 1 : 0;
+    endfunction
+
+    function automatic bit core_closed();
+        return core_low_edge() >= 3 || (rst_n && core_reset_acted && core_high_edge() <= 8);
+    endfunction
+
+    // The egress takes the reset one register after the ingress, so the result port may
+    // still complete a beat at edges 3 and 4 and must be quiet from edge 5.
+    function automatic bit result_closed();
+        return core_low_edge() >= 5 || (rst_n && core_reset_acted && core_high_edge() <= 8);
+    endfunction
+
+    function automatic bit core_settling();
+        return !rst_n || core_high_edge() <= 8;
+    endfunction
+
+    // INPUT SOURCES
+
+    int results_received = 0;
+    longint last_progress = 0;
+    bit inputs_must_stay_closed = 1'b0;
+    int first_query_edge = -1;   // edge after the last rst_n rise of the first query transfer
+    int first_kv_edge = -1;
+
+    function automatic int kv_accepted();
+        return (key_next < value_next) ? key_next : value_next;
+    endfunction
+
+    function automatic bit may_offer(beat_t beat);
+        if (!core_reset_acted) return 1'b0;
+        if (beat.wait_phase > phase) return 1'b0;
+        if (beat.wait_results > results_received) return 1'b0;
+        if (beat.wait_kv > kv_accepted()) return 1'b0;
+        if (beat.wait_queries > query_next) return 1'b0;
+        if (source_gap > 0 && ($urandom % 100) < source_gap) return 1'b0;
+        return 1'b1;
+    endfunction
+
+    // status_error must stay low until an offending beat is taken, and be high from
+    // ERROR_LATENCY cycles after it until the next core reset.
+    bit error_armed = 1'b0;
+    longint error_deadline = 0;
+
+    function automatic void note_transfer(beat_t beat);
+        last_progress = cycle;
+        if (beat.flagged) begin
+            error_armed = 1'b1;
+            if (error_deadline < cycle + ERROR_LATENCY) error_deadline = cycle + ERROR_LATENCY;
+        end
+    endfunction
+
+    always @(posedge clk) begin
+        if (query_tvalid && query_tready && core_reset_acted) begin
+            if (core_closed())
+                fail($sformatf("query transfer at edge %0d of rst_n low, %0d after it rose",
+                               core_low_edge(), core_high_edge()));
+            if (inputs_must_stay_closed) fail("query transfer during the memory test");
+            if (first_query_edge < 0 && rst_n) first_query_edge = core_high_edge();
+            note_transfer(query_beats[query_next]);
+            query_next++;
+        end
+        while (query_next < query_beats.size() && query_beats[query_next].skipped) query_next++;
+        if (!query_tvalid || query_tready) begin
+            if (query_next < query_beats.size() && may_offer(query_beats[query_next])) begin
+                query_tvalid <= 1'b1;
+                query_tdata <= query_beats[query_next].data;
+                query_tlast <= query_beats[query_next].last;
+                query_tuser <= query_beats[query_next].user;
+            end else begin
+                query_tvalid <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (key_tvalid && key_tready && core_reset_acted) begin
+            if (core_closed())
+                fail($sformatf("key transfer at edge %0d of rst_n low, %0d after it rose",
+                               core_low_edge(), core_high_edge()));
+            if (inputs_must_stay_closed) fail("key transfer during the memory test");
+            if (first_kv_edge < 0 && rst_n) first_kv_edge = core_high_edge();
+            note_transfer(key_beats[key_next]);
+            key_next++;
+        end
+        if (!key_tvalid || key_tready) begin
+            if (key_next < key_beats.size() && may_offer(key_beats[key_next])) begin
+                key_tvalid <= 1'b1;
+                key_tdata <= key_beats[key_next].data;
+                key_tlast <= key_beats[key_next].last;
+                key_tuser <= key_beats[key_next].user;
+            end else begin
+                key_tvalid <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (value_tvalid && value_tready && core_reset_acted) begin
+            if (core_closed())
+                fail($sformatf("value transfer at edge %0d of rst_n low, %0d after it rose",
+                               core_low_edge(), core_high_edge()));
+            if (inputs_must_stay_closed) fail("value transfer during the memory test");
+            note_transfer(value_beats[value_next]);
+            value_next++;
+        end
+        if (!value_tvalid || value_tready) begin
+            if (value_next < value_beats.size() && may_offer(value_beats[value_next])) begin
+                value_tvalid <= 1'b1;
+                value_tdata <= value_beats[value_next].data;
+                value_tlast <= value_beats[value_next].last;
+                value_tuser <= value_beats[value_next].user;
+            end else begin
+                value_tvalid <= 1'b0;
+            end
+        end
+    end
+
+    // RESULT SCOREBOARD
+
+    int frame_index = 0;
+    int position = 0;
+    int ready_percent = 100;
+    int mismatches = 0;
+    int measured_frame = -1;
+    longint row_start [$];
+    realtime row_start_time [$];
+
+    function automatic void check_result(logic [255:0] data, logic last, logic user);
+        frame_t frame;
+        pixel_t want;
+        int band;
+        int row;
+        int x;
+        if (frame_index < frames.size() && frames[frame_index].cut_at_tuser && user &&
+            position > 0) begin
+            $display("BENCH NOTE frame %0d aborted after %0d of %0d results", frame_index, position,
+                     frames[frame_index].results);
+            frame_index++;
+            position = 0;
+        end
+        if (frame_index >= frames.size()) begin
+            fail($sformatf("extra result beat %064h", data));
+            return;
+        end
+        frame = frames[frame_index];
+        band = position / (160 * frame.height);
+        row = (position % (160 * frame.height)) / 160;
+        x = 160 * band + position % 160;
+        want = expected_result(frame, x, row);
+        if (data !== want || last !== (position % 160 == 159) || user !== (position == 0)) begin
+            mismatches++;
+            fail({$sformatf("frame %0d pixel (%0d,%0d) band %0d: ", frame_index, x, row, band),
+                  $sformatf("expected %064h last %0d user %0d, ", want, position % 160 == 159,
+                            position == 0),
+                  $sformatf("got %064h last %0d user %0d", data, last, user)});
+        end
+        if (frame_index == measured_frame && position % 160 == 0) begin
+            row_start.push_back(cycle);
+            row_start_time.push_back($realtime);
+        end
+        position++;
+        results_received++;
+        last_progress = cycle;
+        if (position == frame.results) begin
+            frame_index++;
+            position = 0;
+        end
+    endfunction
+
+    function automatic int results_of(int f);
+        if (frame_index > f) return frames[f].results;
+        if (frame_index == f) return position;
+        return 0;
+    endfunction
+
+    // A core reset loses every result of the frame in flight that was not yet taken.
+    function automatic void cut_frame(int f);
+        if (frame_index == f) begin
+            $display("BENCH NOTE frame %0d cut by reset after %0d of %0d results", f, position,
+                     frames[f].results);
+            frame_index++;
+            position = 0;
+        end else if (frame_index < f) begin
+            fail($sformatf("reset cuts frame %0d while frame %0d is still incomplete",
+                           f, frame_index));
+        end
+    endfunction
+
+    logic held_valid = 1'b0;
+    logic [257:0] held_beat = '0;
+
+    always @(posedge clk) begin
+        if (core_reset_acted && !core_settling()) begin
+            if (held_valid && !result_tvalid) fail("result_tvalid fell before the transfer");
+            if (held_valid && result_tvalid &&
+                {result_tdata, result_tlast, result_tuser} !== held_beat)
+                fail("result beat changed before the transfer");
+        end
+        if (core_low_edge() >= 5 && result_tvalid === 1'b1)
+            fail($sformatf("result_tvalid high at edge %0d of rst_n low", core_low_edge()));
+        if (result_tvalid && result_tready && core_reset_acted) begin
+            if (result_closed())
+                fail($sformatf("result transfer at edge %0d of rst_n low, %0d after it rose",
+                               core_low_edge(), core_high_edge()));
+            check_result(result_tdata, result_tlast, result_tuser);
+        end
+        held_valid <= result_tvalid && !result_tready;
+        held_beat <= {result_tdata, result_tlast, result_tuser};
+        result_tready <= (ready_percent >= 100) || (($urandom % 100) < ready_percent);
+    end
+
+    // CORE MONITOR
+
+    bit mbist_allowed = 1'b0;
+    bit status_reported = 1'b0;
+
+    always @(posedge clk) begin
+        cycle++;
+        if (core_low_edge() == 3) begin
+            core_reset_acted <= 1'b1;
+            error_armed = 1'b0;
+            error_deadline = 0;
+        end
+        core_low_edges <= core_low_edge();
+        core_high_edges <= (core_high_edge() < 1000) ? core_high_edge() : 1000;
+        if (core_reset_acted && !core_settling() && !status_reported) begin
+            if (status_error && !error_armed) begin
+                fail("status_error set with no cause");
+                status_reported = 1'b1;
+            end
+            if (!status_error && error_armed && cycle > error_deadline) begin
+                fail("status_error did not rise after an offending beat");
+                status_reported = 1'b1;
+            end
+        end
+        if (core_reset_acted && !core_settling()) begin
+            if (!mbist_allowed && (mbist_done || mbist_fail != 0))
+                fail($sformatf("memory test outputs done %0d fail %02h without a test",
+                               mbist_done, mbist_fail));
+            if (mbist_done && mbist_fail != 0)
+                fail($sformatf("memory test reports fail %02h", mbist_fail));
+        end
+        if (core_reset_acted && !inputs_must_stay_closed &&
+            cycle - last_progress > STALL_LIMIT) begin
+            fail($sformatf("no transfer for %0d cycles (deadlock)", STALL_LIMIT));
+            last_progress = cycle;
+        end
+    end
+
+    // PIXEL PASS-THROUGH
+
+    logic [257:0] pix_history [3];
+    bit pix_locked = 1'b0;
+
+    initial begin
+        for (int i = 0; i < 3; i++) pix_history[i] = '0;
+    end
+
+    always @(posedge pix_clk) begin
+        pix_history[2] <= pix_history[1];
+        pix_history[1] <= pix_history[0];
+        pix_history[0] <= pix_in;
+        pix_in <= {next_random(), next_random(), next_random(), next_random(), 2'(next_random())};
+        if (!pix_rst_n) begin
+            pix_low_edges++;
+            pix_high_edges = 0;
+            if (pix_low_edges == 3) pix_reset_acted = 1'b1;
+        end else begin
+            pix_low_edges = 0;
+            if (pix_high_edges < 1000) pix_high_edges++;
+        end
+    end
+
+    // pix_out is judged half a cycle after each edge, against the pix_in that the edge
+    // two before took. Near a pixel reset it may be zero while the pipeline refills.
+    always @(negedge pix_clk) begin
+        if (pix_reset_acted) begin
+            if (pix_low_edges >= 3) begin
+                if (pix_out !== '0) fail("pix_out not zero during the pixel reset");
+                pix_locked = 1'b0;
+            end else if (pix_low_edges > 0) begin
+                if (pix_out !== '0 && pix_out !== pix_history[2])
+                    fail("pix_out neither zero nor the delayed pix_in as the pixel reset falls");
+                pix_locked = 1'b0;
+            end else if (pix_high_edges <= 7 && !pix_locked) begin
+                if (pix_out !== '0 && pix_out !== pix_history[2])
+                    fail("pix_out neither zero nor the delayed pix_in after the pixel reset");
+                if (pix_out === pix_history[2]) pix_locked = 1'b1;
+            end else begin
+                if (pix_out !== pix_history[2])
+                    fail($sformatf("pix_out %065h, expected pix_in of three cycles before %065h",
+                                   pix_out, pix_history[2]));
+                pix_locked = 1'b1;
+            end
+        end
+    end
+
+    // RESET SEQUENCES
+
+    task automatic wait_cycles(int count);
+        repeat (count) @(posedge clk);
+    endtask
+
+    task automatic start_engine();
+        rst_n = 1'b0;
+        pix_rst_n = 1'b0;
+        wait_cycles(12);
+        #(0.3 * pix_period);
+        pix_rst_n = 1'b1;
+        wait_cycles(4);
+        #(0.4 * clk_period);
+        rst_n = 1'b1;
+    endtask
+
+    // Drops rst_n for length rising edges of clk, at a fraction of a cycle after an edge.
+    // Frame cut (if any) loses its remaining results once the reset has acted, and the
+    // test phase advances then, so that beats held for it are offered from that edge on.
+    task automatic core_reset(int length, real fraction, int cut);
+        #(fraction * clk_period);
+        rst_n = 1'b0;
+        wait (core_low_edges >= 3);
+        if (cut >= 0) cut_frame(cut);
+        phase++;
+        wait (core_low_edges >= length);
+        #(fraction * clk_period);
+        first_query_edge = -1;
+        first_kv_edge = -1;
+        rst_n = 1'b1;
+    endtask
+
+    task automatic pixel_reset(int length, real fraction);
+        @(posedge pix_clk);
+        #(fraction * pix_period);
+        pix_rst_n = 1'b0;
+        repeat (length) @(posedge pix_clk);
+        #(fraction * pix_period);
+        pix_rst_n = 1'b1;
+    endtask
+
+    bit pixel_reset_request = 1'b0;
+    int pixel_reset_length = 4;
+    real pixel_reset_fraction = 0.0;
+    real pixel_reset_delay = 0.0;
+
+    initial begin
+        forever begin
+            wait (pixel_reset_request);
+            #(pixel_reset_delay);
+            pixel_reset(pixel_reset_length, pixel_reset_fraction);
+            pixel_reset_request = 1'b0;
+        end
+    end
+
+    task automatic wait_for_key_transfer();
+        do @(posedge clk); while (!(key_tvalid && key_tready));
+    endtask
+
+    task automatic wait_for_query_transfer();
+        do @(posedge clk); while (!(query_tvalid && query_tready));
+    endtask
+
+    // Inputs must open within a few cycles of the tail's end for a source that is waiting.
+    task automatic check_reopen(string label);
+        wait_cycles(30);
+        $display("BENCH NOTE %s: first query and key transfers at edges %0d and %0d after rst_n rose",
+                 label, first_query_edge, first_kv_edge);
+        if (first_query_edge < 0 || first_query_edge > 16)
+            fail($sformatf("%s: query input did not reopen", label));
+        if (first_kv_edge < 0 || first_kv_edge > 16)
+            fail($sformatf("%s: key input did not reopen", label));
+    endtask
+
+    task automatic wait_frames_done();
+        while (!(frame_index >= frames.size() && query_next >= query_beats.size() &&
+              key_next >= key_beats.size() && value_next >= value_beats.size())) @(posedge clk);
+    endtask
+
+    // FRAME PLANS
+
+    // Every run first lists its frames, and one loop builds them all, so that the frame
+    // builder is compiled once and not once for every run.
+    typedef struct {
+        bit lone_packet;
+        int width;
+        int height;
+        int score_scale;
+        int out_scale;
+        int style;
+        int amplitude;
+    } plan_t;
+
+    plan_t plans[$];
+
+    function automatic void plan_frame(int width, int height, int score_scale, int out_scale,
+                                       int style, int amplitude);
+        plan_t plan;
+        plan.lone_packet = 1'b0;
+        plan.width = width;
+        plan.height = height;
+        plan.score_scale = score_scale;
+        plan.out_scale = out_scale;
+        plan.style = style;
+        plan.amplitude = amplitude;
+        plans.push_back(plan);
+    endfunction
+
+    function automatic void plan_packet(int width, int height);
+        plan_frame(width, height, 30, 128, STYLE_RANDOM, 0);
+        plans[plans.size() - 1].lone_packet = 1'b1;
+    endfunction
+
+    int packet_at [$];   // query beat of each lone packet
+
+    function automatic void build_frames();
+        foreach (plans[i]) begin
+            if (plans[i].lone_packet) begin
+                packet_at.push_back(query_beats.size());
+                push_packet(plans[i].width, plans[i].height, plans[i].score_scale,
+                            plans[i].out_scale, 1'b0);
+            end else begin
+                void'(add_frame(plans[i].width, plans[i].height, plans[i].score_scale,
+                                plans[i].out_scale, plans[i].style, plans[i].amplitude));
+            end
+        end
+    endfunction
+
+    // Holds the first beats of frame f on all three inputs until test phase p.
+    function automatic void hold_frame(int f, int p);
+        query_beats[frames[f].first_query].wait_phase = p;
+        key_beats[frames[f].first_kv].wait_phase = p;
+        value_beats[frames[f].first_kv].wait_phase = p;
+    endfunction
+
+    // Holds the first key and value beat of frame f until its packet has been taken.
+    function automatic void kv_after_packet(int f);
+        key_beats[frames[f].first_kv].wait_queries = frames[f].first_query + 1;
+        value_beats[frames[f].first_kv].wait_queries = frames[f].first_query + 1;
+    endfunction
+
+    function automatic void plan_run();
+        pix_running = test_name == "workload" || test_name == "passthru";
+        case (test_name)
+            "workload": plan_frame(160, 16, 24, 140, STYLE_RANDOM, 24);
+            "limits": plan_frame(320, 9, 10, 230, STYLE_EXTREME, 40);
+            "backpressure": plan_frame(160, 8, 30, 160, STYLE_RANDOM, 20);
+            "query_holdback": begin
+                hold_queries = 1'b1;
+                plan_frame(160, 9, 36, 128, STYLE_RANDOM, 20);
+            end
+            "late_max": plan_frame(160, 7, 100, 181, STYLE_LATE_MAX, 0);
+            "frames": begin
+                plan_frame(160, 8, 50, 200, STYLE_RANDOM, 16);
+                plan_frame(320, 9, 30, 90, STYLE_RANDOM, 40);
+                plan_frame(160, 7, 16, 255, STYLE_RANDOM, 24);
+            end
+            "malformed": begin
+                plan_frame(160, 7, 30, 128, STYLE_RANDOM, 20);
+                plan_frame(160, 7, 12, 100, STYLE_RANDOM, 30);
+                plan_packet(100, 600);
+                plan_frame(160, 7, 25, 128, STYLE_RANDOM, 20);
+                plan_packet(160, 3);
+                plan_packet(2720, 20);
+                plan_frame(160, 7, 70, 128, STYLE_RANDOM, 12);
+            end
+            "resets": begin
+                plan_frame(160, 9, 30, 128, STYLE_RANDOM, 20);
+                plan_frame(160, 12, 20, 170, STYLE_RANDOM, 20);
+                plan_frame(160, 9, 40, 128, STYLE_RANDOM, 16);
+                plan_frame(160, 9, 10, 200, STYLE_RANDOM, 40);
+                plan_frame(160, 7, 33, 128, STYLE_RANDOM, 20);
+                plan_frame(160, 7, 50, 111, STYLE_RANDOM, 20);
+            end
+            "passthru": plan_frame(160, 7, 30, 128, STYLE_RANDOM, 20);
+            "mbist": plan_frame(160, 7, 30, 128, STYLE_RANDOM, 20);
+            default: fail($sformatf("unknown run '%s'", test_name));
+        endcase
+    endfunction
+
+    // Ends a run whose last frame need not finish: a core reset cuts it, and the bench
+    // then waits out the tail so that no result may follow.
+    task automatic end_with_reset(int f);
+        core_reset(8, 0.5, f);
+        wait_cycles(20);
+    endtask
+
+    // RUNS
+
+    task automatic run_workload();
+        longint span;
+        measured_frame = 0;
+        start_engine();
+        wait_frames_done();
+        if (row_start.size() < 13) begin
+            fail("workload: throughput window not reached");
+        end else begin
+            span = row_start[12] - row_start[4];
+            $display("FIGURE cycles_per_16px %0d", (span * 16 + 640) / 1280);
+            $display("FIGURE steady_start_ns %0d", longint'(row_start_time[4]));
+            $display("FIGURE steady_end_ns %0d", longint'(row_start_time[12]));
+        end
+    endtask
+
+    task automatic run_limits();
+        source_gap = 15;
+        start_engine();
+        wait_frames_done();
+    endtask
+
+    task automatic run_backpressure();
+        ready_percent = 0;
+        start_engine();
+        wait (result_tvalid === 1'b1 && core_reset_acted);
+        wait_cycles(3000);
+        ready_percent = 35;
+        wait (results_received >= 600);
+        ready_percent = 0;
+        wait_cycles(1500);
+        ready_percent = 60;
+        wait_frames_done();
+    endtask
+
+    task automatic run_query_holdback();
+        start_engine();
+        wait_frames_done();
+    endtask
+
+    task automatic run_late_max();
+        start_engine();
+        wait_frames_done();
+    endtask
+
+    // Frame 1 follows frame 0 at once and is aborted: its queries stop after two band
+    // rows and a half, and the packet of frame 2 follows once 170 of its results are out,
+    // which include the right edge of band 0 with its halo from band 1.
+    task automatic run_frames();
+        source_gap = 10;
+        for (int i = query_index(1, 0, 2, 80); i < frames[2].first_query; i++)
+            query_beats[i].skipped = 1'b1;
+        frames[1].cut_at_tuser = 1'b1;
+        query_beats[frames[2].first_query].flagged = 1'b1;
+        query_beats[frames[2].first_query].wait_results = frames[1].first_result + 170;
+        start_engine();
+        wait_frames_done();
+        if (status_error !== 1'b1) fail("status_error not set after the abort");
+    endtask
+
+    // Waits until the flagged beat has had its time to raise status_error.
+    task automatic check_flag(string label);
+        while (!error_armed || cycle <= error_deadline) @(posedge clk);
+        wait_cycles(1);
+        if (status_error !== 1'b1) fail($sformatf("status_error not set by %s", label));
+    endtask
+
+    // The first two parts end with a core reset once status_error has risen, each for
+    // one kind of offence. The third opens with an illegal packet and then runs two whole
+    // frames, the first of which breaks every counting rule, so that the results show
+    // that the engine went by its own count.
+    task automatic run_malformed();
+        source_gap = 10;
+        key_beats[kv_index(0, 0, 30)].user = 1'b1;
+        key_beats[kv_index(0, 0, 30)].flagged = 1'b1;
+        value_beats[kv_index(0, 0, 30)].flagged = 1'b1;
+        query_beats[query_index(1, 0, 0, 40)].last = 1'b1;
+        query_beats[query_index(1, 0, 0, 40)].flagged = 1'b1;
+        query_beats[query_index(2, 0, 2, 40)].last = 1'b1;
+        query_beats[query_index(2, 0, 3, 159)].last = 1'b0;
+        key_beats[kv_index(2, 1, 159)].last = 1'b0;
+        value_beats[kv_index(2, 3, 50)].last = 1'b1;
+        value_beats[kv_index(2, 4, 70)].user = 1'b1;
+        key_beats[kv_index(2, 5, 100)].user = 1'b1;
+        query_beats[packet_at[0]].flagged = 1'b1;
+        query_beats[packet_at[0]].wait_phase = 2;
+        query_beats[packet_at[1]].wait_kv = frames[3].first_kv;
+        hold_frame(1, 1);
+        hold_frame(2, 2);
+        kv_after_packet(2);
+        kv_after_packet(3);
+
+        start_engine();
+        check_flag("key_tuser and value_tuser that differ");
+        core_reset(8, 0.5, 0);
+
+        // The key and value source must have reached this frame before the reset, or its
+        // first marked beat would open the next frame after realignment.
+        check_flag("a misplaced query tlast");
+        while (kv_accepted() <= frames[1].first_kv) @(posedge clk);
+        core_reset(8, 0.5, 1);
+
+        check_flag("an illegal packet");
+        while (results_of(3) < 320) @(posedge clk);
+        end_with_reset(3);
+    endtask
+
+    // Each reset falls a different number of cycles after an input transfer, so that it
+    // meets every beat of the ingress's transfer of one pixel into the stripes.
+    task automatic run_resets();
+        hold_frame(5, 5);
+        start_engine();
+
+        // core reset alone, shortest, during key and value traffic
+        while (key_next < frames[0].first_kv + 500) @(posedge clk);
+        wait_for_key_transfer();
+        core_reset(8, 0.3, 0);
+        check_reopen("core reset during input traffic");
+
+        // core reset alone, long, while results flow
+        while (results_of(1) < 30) @(posedge clk);
+        wait_for_query_transfer();
+        wait_cycles(1);
+        core_reset(40, 0.6, 1);
+        check_reopen("long core reset during result traffic");
+
+        // both resets, shortest, pixel reset inside the core reset
+        pix_running = 1'b1;
+        while (key_next < frames[2].first_kv + 400) @(posedge clk);
+        wait_for_key_transfer();
+        wait_cycles(2);
+        pixel_reset_length = 4;
+        pixel_reset_fraction = 0.1;
+        pixel_reset_delay = 1.3;
+        pixel_reset_request = 1'b1;
+        core_reset(8, 0.85, 2);
+        wait (!pixel_reset_request);
+        check_reopen("both resets, shortest");
+
+        // both resets, core reset inside a longer pixel reset
+        while (key_next < frames[3].first_kv + 600) @(posedge clk);
+        wait_for_key_transfer();
+        pixel_reset_length = 20;
+        pixel_reset_fraction = 0.7;
+        pixel_reset_delay = 0.0;
+        pixel_reset_request = 1'b1;
+        wait_cycles(3);
+        core_reset(8, 0.1, 3);
+        wait (!pixel_reset_request);
+        check_reopen("core reset inside a pixel reset");
+
+        // pixel reset alone, shortest and long, while the core computes
+        while (results_of(4) < 50) @(posedge clk);
+        pixel_reset(4, 0.45);
+        while (results_of(4) < 600) @(posedge clk);
+        pixel_reset(25, 0.9);
+
+        // core reset between frames, with the next frame waiting at the inputs, whose
+        // first two rows must then come out right
+        while (frame_index <= 4 || key_next < frames[5].first_kv) @(posedge clk);
+        wait_cycles(20);
+        core_reset(8, 0.5, -1);
+        check_reopen("core reset between frames");
+        while (results_of(5) < 320) @(posedge clk);
+        end_with_reset(5);
+    endtask
+
+    task automatic run_passthru();
+        scan_running = 1'b1;
+        rst_n = 1'b0;
+        pix_rst_n = 1'b0;
+        wait_cycles(8);
+        #(0.2 * pix_period);
+        pix_rst_n = 1'b1;
+
+        // core held in reset
+        wait_cycles(1000);
+        pixel_reset(4, 0.3);
+        wait_cycles(200);
+        #(0.55 * clk_period);
+        rst_n = 1'b1;
+
+        // core busy
+        wait (results_received >= 10);
+        pixel_reset(4, 0.8);
+        wait (results_received >= 60);
+        pixel_reset(30, 0.05);
+        wait_cycles(200);
+        end_with_reset(0);
+    endtask
+
+    task automatic run_mbist();
+        longint started;
+        mbist_start = 1'b1;
+        mbist_allowed = 1'b1;
+        inputs_must_stay_closed = 1'b1;
+        start_engine();
+        started = cycle;
+        wait_cycles(40);
+        mbist_start = 1'b0;
+        repeat (40000) begin
+            if (mbist_done === 1'b1) break;
+            @(posedge clk);
+        end
+        if (mbist_done !== 1'b1) begin
+            fail("memory test did not finish");
+        end else begin
+            $display("BENCH NOTE memory test done after %0d cycles, fail %02h",
+                     cycle - started, mbist_fail);
+        end
+        wait_cycles(500);
+        if (mbist_done !== 1'b1) fail("mbist_done did not hold");
+        if (query_next != 0 || key_next != 0 || value_next != 0)
+            fail("inputs opened after the memory test");
+
+        // a core reset without the request ends the test mode
+        core_reset(8, 0.4, -1);
+        wait (core_high_edges >= 8);
+        inputs_must_stay_closed = 1'b0;
+        mbist_allowed = 1'b0;
+        last_progress = cycle;
+
+        // a request outside the reset tail is ignored
+        wait (results_received >= 100);
+        mbist_start = 1'b1;
+        wait_cycles(300);
+        mbist_start = 1'b0;
+        wait (results_received >= 400);
+        end_with_reset(0);
+    endtask
+
+    // MODEL CHECKS
+
+    int model_cases = 7;
+    int exponent_input [9] = '{0, 1, 4, 15, 16, 17, 100, 255, 256};
+    int exponent_output [9] = '{32768, 31465, 27554, 17159, 16384, 15732, 430, 0, 0};
+
+    // Case k of the model checks, with its inputs and the result worked out by hand.
+    function automatic void model_case(int k, output pixel_t query, output window_t keys,
+                                       output window_t values, output int score_scale,
+                                       output int out_scale, output pixel_t want);
+        query = {32{8'd127}};
+        score_scale = 1;
+        out_scale = 128;
+        for (int j = 0; j < NEIGHBORS; j++) begin
+            keys[j] = '0;
+            values[j] = random_pixel(128);
+        end
+        keys[17] = {32{8'd127}};
+        case (k)
+            0: begin
+                // all zero
+                query = '0;
+                for (int j = 0; j < NEIGHBORS; j++) values[j] = '0;
+                score_scale = 50;
+                want = '0;
+            end
+            1: begin
+                // uniform scores, 4900/49 rounds to 100
+                query = {32{8'd9}};
+                keys[17] = '0;
+                for (int j = 0; j < NEIGHBORS; j++) values[j] = {32{8'd100}};
+                score_scale = 80;
+                want = {32{8'd100}};
+            end
+            2: begin
+                // uniform scores, 73/49 rounds to 1
+                query = '0;
+                for (int j = 0; j < NEIGHBORS; j++) values[j] = {32{(j < 24) ? 8'd2 : 8'd1}};
+                want = {32{8'd1}};
+            end
+            3: begin
+                // one dominant neighbor, value times 200/128
+                values[17] = {{8{8'd77}}, {8{-8'sd77}}, {8{8'd1}}, {8{-8'sd1}}};
+                out_scale = 200;
+                want = {{8{8'd120}}, {8{-8'sd120}}, {8{8'd2}}, {8{-8'sd2}}};
+            end
+            4: begin
+                // one dominant neighbor, halves round up
+                values[17] = {{8{8'd77}}, {8{-8'sd77}}, {8{8'd1}}, {8{-8'sd1}}};
+                out_scale = 64;
+                want = {{8{8'd39}}, {8{-8'sd38}}, {8{8'd1}}, {8{8'd0}}};
+            end
+            5: begin
+                // saturation at both ends
+                values[17] = {{16{8'd127}}, {16{8'h80}}};
+                out_scale = 255;
+                want = {{16{8'd127}}, {16{8'h80}}};
+            end
+            default: begin
+                // two equal maxima, 10.5 rounds to 11
+                keys[30] = {32{8'd127}};
+                values[17] = {32{8'd10}};
+                values[30] = {32{8'd11}};
+                want = {32{8'd11}};
+            end
+        endcase
+    endfunction
+
+    function automatic void check_model();
+        window_t keys;
+        window_t values;
+        pixel_t query;
+        pixel_t want;
+        pixel_t got;
+        int score_scale;
+        int out_scale;
+
+        // exponent, reciprocal and window spot values
+        for (int i = 0; i < 9; i++) begin
+            if (reference::exponent_weight(exponent_input[i]) != exponent_output[i])
+                fail($sformatf("model check: exponent of %0d", exponent_input[i]));
+        end
+        if (reference::reciprocal(1605632) != 668 || reference::reciprocal(32768) != 32768)
+            fail("model check: reciprocal");
+        if (reference::window_start(0, 160) != 0 || reference::window_start(4, 160) != 1 ||
+            reference::window_start(157, 160) != 153 || reference::window_start(8, 7) != 0)
+            fail("model check: window start");
+
+        for (int k = 0; k < model_cases; k++) begin
+            model_case(k, query, keys, values, score_scale, out_scale, want);
+            got = reference::pixel_result(query, keys, values, score_scale, out_scale);
+            if (got !== want)
+                fail($sformatf("model check %0d: got %064h, expected %064h", k, got, want));
+        end
+    endfunction
+
+    // MAIN
+
+    task automatic finish_run();
+        if (frame_index < frames.size())
+            fail($sformatf("%0d frames missing results", frames.size() - frame_index));
+        $display("BENCH NOTE run %s: %0d cycles, %0d results, %0d mismatches, status_error %0d",
+                 test_name, cycle, results_received, mismatches, status_error);
+        $display("FIGURE cycles %0d", cycle);
+        if (errors == 0) $display("BENCH PASS");
+        else begin
+            $display("BENCH FAIL (%0d errors)", errors);
+            $error("bench checks failed");
+        end
+        $finish;
+    endtask
+
+    initial begin
+        int seed;
+        if ($value$plusargs("seed=%d", seed)) random_state = random_state ^ 64'(seed);
+        if (!$value$plusargs("test=%s", test_name)) test_name = "";
+        check_model();
+        plan_run();
+        build_frames();
+        case (test_name)
+            "workload": run_workload();
+            "limits": run_limits();
+            "backpressure": run_backpressure();
+            "query_holdback": run_query_holdback();
+            "late_max": run_late_max();
+            "frames": run_frames();
+            "malformed": run_malformed();
+            "resets": run_resets();
+            "passthru": run_passthru();
+            "mbist": run_mbist();
+            default: ;
+        endcase
+        wait_cycles(3000);
+        finish_run();
+    end
+
+    // An error ends the run soon after, so that the first mismatch stays on screen.
+    initial begin
+        wait (errors > 0);
+        wait_cycles(200);
+        finish_run();
+    end
+
+    initial begin
+        wait_cycles(400000);
+        fail("run did not finish in 400000 cycles");
+        finish_run();
+    end
+
+endmodule
