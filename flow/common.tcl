@@ -30,11 +30,14 @@ foreach view $block_lefs {
   read_lef $view
 }
 
+# The slow corner unless a view of another corner is being written.
+set corner SS
+if {[info exists ::env(CORNER)]} {
+  set corner $::env(CORNER)
+}
 foreach vt $vt_name {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
-    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*] {
-      read_liberty $lib
-    }
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
   }
 }
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib

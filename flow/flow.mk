@@ -37,8 +37,11 @@ build/nae_top/2_floorplan.odb: build/nae_stripe/nae_stripe.lef build/nae_stripe/
 build/nae_stripe/views.sdc: constraints/nae_stripe.func.sdc
 	grep -v set_driving_cell $< > $@
 
-build/nae_stripe/nae_stripe.lef build/nae_stripe/nae_stripe_slow.lib &: build/nae_stripe/5_place.odb build/nae_stripe/views.sdc flow/views.tcl
-	LEVEL=nae_stripe STAGE=5_place $(PNR_RUN) flow/views.tcl > build/nae_stripe/views.log 2>&1 || { tail -20 build/nae_stripe/views.log; exit 1; }
+# Each corner's model is written in a session of its own, or every view takes the slow clock-to-output.
+build/nae_stripe/nae_stripe.lef build/nae_stripe/nae_stripe_slow.lib build/nae_stripe/nae_stripe_typical.lib build/nae_stripe/nae_stripe_fast.lib &: build/nae_stripe/5_place.odb build/nae_stripe/views.sdc flow/views.tcl
+	for corner in SS TT FF; do \
+	  LEVEL=nae_stripe STAGE=5_place CORNER=$$corner $(PNR_RUN) flow/views.tcl > build/nae_stripe/views_$$corner.log 2>&1 || { tail -20 build/nae_stripe/views_$$corner.log; exit 1; }; \
+	done
 
 # PLACED DEF AND PICTURE
 # Pattern targets cannot be phony, or make skips their rules.
@@ -52,7 +55,7 @@ build/%/5_place.png: build/%/5_place.odb flow/picture.tcl
 picture-%: build/%/5_place.png
 	@echo "wrote $<"
 
-stripe-views: build/nae_stripe/nae_stripe.lef build/nae_stripe/nae_stripe_slow.lib
+stripe-views: build/nae_stripe/nae_stripe.lef build/nae_stripe/nae_stripe_slow.lib build/nae_stripe/nae_stripe_typical.lib build/nae_stripe/nae_stripe_fast.lib
 
 place-%: build/%/5_place.odb
 	@grep -h "wns\|SCAN" build/$*/*.log | grep -v "^\[" || true

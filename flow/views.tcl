@@ -3,12 +3,16 @@ set stage $::env(STAGE)
 set sdc_func $build_dir/views.sdc
 load_stage $stage
 
+set role [dict get {SS slow TT typical FF fast} $corner]
+
 # ABSTRACT
 # Every layer that the stripe routes on is closed over it, so the top crosses only on M7.
-write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
+if {$role eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
+}
 
 # TIMING MODEL
 # Written from constraints without the driving cell, which the model would count into
 # every arc. Clocks are ideal until the stripe has its tree.
 estimate_parasitics -placement
-write_timing_model -library_name ${level}_slow -cell_name $level $build_dir/${level}_slow.lib
+write_timing_model -library_name ${level}_$role -cell_name $level $build_dir/${level}_$role.lib
