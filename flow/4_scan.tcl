@@ -96,8 +96,10 @@ foreach inst [$block getInsts] {
 }
 
 # STITCHING
-proc drive_port {port_name net} {
-  global block
+# A buffer of its own drives each chain output from the last flop, so that flop's functional
+# loads and the wire beyond the pin do not slow the chain end.
+proc drive_port {port_name net last_flop chain} {
+  global block db scan_out_driver
   set bterm [$block findBTerm $port_name]
   set old [$bterm getNet]
   if {$old ne "NULL"} {
@@ -112,7 +114,16 @@ proc drive_port {port_name net} {
       }
     }
   }
-  $bterm connect $net
+  set driver [odb::dbInst_create $block [$db findMaster $scan_out_driver] "scan_driver_$chain"]
+  [$driver findITerm A] connect $net
+  set driven [odb::dbNet_create $block "scan_driver_${chain}_out"]
+  [$driver findITerm Y] connect $driven
+  $bterm connect $driven
+  $driver setLocation {*}[$last_flop getLocation]
+  $driver setPlacementStatus PLACED
+  # Inside the partition the chain end meets its budget with room, so timing repair
+  # would size this buffer down.
+  $driver setDoNotTouch 1
 }
 
 set report [open $report_dir/4_scan.chains.rpt w]
@@ -134,13 +145,14 @@ foreach group $scan_groups {
         [$flop findITerm QN] connect $previous
       }
     }
-    drive_port "$scan_port_out\[$chain\]" $previous
+    drive_port "$scan_port_out\[$chain\]" $previous [lindex $flops end 0] $chain
     puts $report [format "%-6d %-10s %7d  %s %s" $chain $group_name [llength $flops] \
       [[lindex $flops 0 0] getName] [[lindex $flops end 0] getName]]
     incr chain
   }
 }
 close $report
+global_connect
 puts "SCAN: $chain chains stitched"
 
 save_stage 4_scan

@@ -49,7 +49,8 @@ TARGETS = {
 }
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 FILL = re.compile(r"^(FILLER|DECAP)")
-PASS_CELLS = re.compile(r"^(BUF|HB|INV)")
+# The kit's buffers and inverters, clock inverters included, which repair may put on a chain.
+PASS_CELLS = re.compile(r"^(BUF|HB|INV|CKINVDC)")
 SYNCHRONIZER_FIRST = re.compile(r"sync_reg\\?\[0\\?\]")
 UNSCANNED = ["*reset_sync*", "*shift_clock_gen*"]
 

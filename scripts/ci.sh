@@ -29,8 +29,10 @@ run() {
 
 # FUNCTION CHECKS
 function_group() {
-    run signoff_stripe_function signoff run signoff/nae_stripe.toml --only "$SIGNOFF_FUNCTION" -j 4 --out build/signoff/ci_stripe_function
+    run signoff_stripe_function signoff run signoff/nae_stripe.toml --only "$SIGNOFF_FUNCTION" -j 4 --out build/signoff/ci_stripe_function &
+    local stripe=$!
     run signoff_top_function signoff run signoff/nae_top.toml --only "$SIGNOFF_FUNCTION" -j 4 --out build/signoff/ci_top_function
+    wait $stripe
 }
 
 # FLOW CHECKS
@@ -42,7 +44,7 @@ flow_group() {
     run flow_top make place-nae_top
 }
 
-SIGNOFF_FUNCTION=${SIGNOFF_FUNCTION:-lock,design,bench}
+SIGNOFF_FUNCTION=${SIGNOFF_FUNCTION:-lock,design,bench,mutants}
 function_group &
 function_pid=$!
 flow_group

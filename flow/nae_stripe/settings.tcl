@@ -31,6 +31,7 @@ set scan_groups {{stripe * 16}}         ;# name, flops, chains
 set scan_port_in scan_in
 set scan_port_out scan_out
 set scan_enable scan_en
+set scan_out_driver BUFx4f_ASAP7_75t_SL
 
 # PLACEMENT
 set setup_margin 5

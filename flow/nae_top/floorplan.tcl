@@ -67,7 +67,8 @@ place_pins_along [port_names {pix_rst_n}] south [expr {$column2_east - 1.0}] $co
 # EAST PINS
 # Top-row stripes' chains leave through the north strip and bottom-row ones through the
 # south strip, so their ports sit on the upper and lower parts of the edge, with the
-# top's own chains and the test controls at the middle channel.
+# top's own chains and the test controls at the middle channel. The chains of the
+# western stripes, which come furthest, take the ports nearest their strip.
 set upper_scan {}
 set lower_scan {}
 set own_scan {}
@@ -83,6 +84,6 @@ for {set bit 0} {$bit < 144} {incr bit} {
 }
 set controls [port_names {scan_clk scan_en test_mode mbist_*}]
 set band [expr {$middle_channel / 2 + 4.0}]
-place_pins_along [lreverse $lower_scan] east 4.0 [expr {$middle_y - $band}] $pin_layer_horizontal
+place_pins_along $lower_scan east 4.0 [expr {$middle_y - $band}] $pin_layer_horizontal
 place_pins_along [concat $own_scan $controls] east [expr {$middle_y - $band}] [expr {$middle_y + $band}] $pin_layer_horizontal
-place_pins_along $upper_scan east [expr {$middle_y + $band}] [expr {$die_height - 4.0}] $pin_layer_horizontal
+place_pins_along [lreverse $upper_scan] east [expr {$middle_y + $band}] [expr {$die_height - 4.0}] $pin_layer_horizontal

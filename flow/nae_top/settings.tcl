@@ -42,6 +42,7 @@ set scan_groups {{passthru u_passthru* 2} {core * 14}}  ;# name, flops, chains
 set scan_port_in scan_in
 set scan_port_out scan_out
 set scan_enable scan_en
+set scan_out_driver BUFx4f_ASAP7_75t_SL
 
 # PLACEMENT
 set setup_margin 5
