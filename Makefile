@@ -101,3 +101,19 @@ FORCE:
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# UNIT BENCHES
+# Verilator builds each bench in the build folder, with the kit's cell models for the cells that the RTL names.
+CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+UNIT_DIR = $(realpath $(BUILD))/unit
+verilate = cd $(UNIT_DIR) && rm -f $1$3.log && { verilator --binary --timing -Wno-fatal -j 4 --top-module $1 --Mdir obj_$1$3 -o $1 $2 > $1$3.build.log 2>&1 && ./obj_$1$3/$1 > $1$3.log 2>&1; grep "^BENCH" $1$3.log; grep -q "^BENCH PASS" $1$3.log; }
+
+.PHONY: unit-tests
+unit-tests:
+	@mkdir -p $(BUILD)/unit
+	$(call verilate,shift_clock_gen_tb,$(CURDIR)/tests/shift_clock_gen_tb.sv $(CURDIR)/rtl/nae_shift_clock_gen.v -v $(CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v)
+	$(call verilate,mbist_tb,$(CURDIR)/tests/mbist_tb.sv $(CURDIR)/tests/mbist_faulty_ram.sv $(CURDIR)/rtl/stripe_mbist.v)
+	# The start-state check must fail on a generator that is never reset.
+	sed 's/if (!test_mode) begin/if (1'"'"'b0) begin/' rtl/nae_shift_clock_gen.v > $(BUILD)/unit/unreset_shift_clock_gen.v
+	! { $(call verilate,shift_clock_gen_tb,$(CURDIR)/tests/shift_clock_gen_tb.sv $(UNIT_DIR)/unreset_shift_clock_gen.v -v $(CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v,_unreset); }
+	grep -q "start state gives clocks" $(BUILD)/unit/shift_clock_gen_tb_unreset.log

@@ -66,6 +66,8 @@ for level in nae_stripe nae_top; do
     run floorplan_$level make check-floorplan-$level
     record floorplan_$level "$(cat $log/floorplan_$level.status)"
 done
+run unit_tests make unit-tests
+record unit_tests "$(cat $log/unit_tests.status)"
 run floorplan_cases make check-floorplan-cases
 record floorplan_cases "$(cat $log/floorplan_cases.status)"
 
