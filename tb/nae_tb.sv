@@ -6,6 +6,7 @@ module nae_tb;
     localparam int STYLE_RANDOM = 0;
     localparam int STYLE_EXTREME = 1;
     localparam int STYLE_LATE_MAX = 2;
+    localparam int STYLE_SATURATED = 3;
 
     localparam int STALL_LIMIT = 20000;   // cycles without any transfer
     localparam int ERROR_LATENCY = 64;    // cycles from an offending beat to status_error
@@ -24,14 +25,17 @@ module nae_tb;
         forever #(clk_period / 2.0) clk = ~clk;
     end
 
-    // The pixel clock runs only in the runs that judge the pass-through or need its
-    // activity, since its edges cost a fifth of the simulation time.
+    // The pixel clock runs only where a run judges the pass-through or needs its
+    // activity, since its edges cost a fifth of the simulation time. It stops low.
     bit pix_running = 1'b0;
 
     initial begin
         #0.21;
-        wait (pix_running);
-        forever #(pix_period / 2.0) pix_clk = ~pix_clk;
+        forever begin
+            wait (pix_running);
+            #(pix_period / 2.0) pix_clk = 1'b1;
+            #(pix_period / 2.0) pix_clk = 1'b0;
+        end
     end
 
     // The reference gets a few pulses in every run so that the shift clock generator
@@ -170,6 +174,22 @@ module nae_tb;
         return random_pixel(amplitude);
     endfunction
 
+    // Each head slice is all -128, all 127, a random mix of the two, or full range.
+    function automatic pixel_t saturated_pixel();
+        pixel_t pixel;
+        int pick;
+        pixel = random_pixel(128);
+        for (int h = 0; h < HEADS; h++) begin
+            pick = random_below(6);
+            for (int c = 0; c < CHANNELS; c++) begin
+                if (pick == 0) pixel[64*h + 8*c +: 8] = 8'h80;
+                if (pick == 1) pixel[64*h + 8*c +: 8] = 8'h7f;
+                if (pick == 2) pixel[64*h + 8*c +: 8] = random_below(2) ? 8'h7f : 8'h80;
+            end
+        end
+        return pixel;
+    endfunction
+
     // STREAMS
 
     typedef struct {
@@ -181,6 +201,7 @@ module nae_tb;
         int wait_results;   // result beats received before this one is offered
         int wait_phase;     // test phase before this one is offered
         int wait_queries;   // query beats accepted before this one is offered
+        int pause;          // cycles the source idles after the previous transfer
         bit skipped;        // never offered
     } beat_t;
 
@@ -203,6 +224,7 @@ module nae_tb;
         beat.wait_results = 0;
         beat.wait_phase = 0;
         beat.wait_queries = 0;
+        beat.pause = 0;
         beat.skipped = 1'b0;
         return beat;
     endfunction
@@ -346,6 +368,11 @@ module nae_tb;
                     store_key.push_back(extreme_pixel(amplitude));
                     store_value.push_back(extreme_pixel(128));
                 end
+                STYLE_SATURATED: begin
+                    store_query.push_back(saturated_pixel());
+                    store_key.push_back(saturated_pixel());
+                    store_value.push_back(saturated_pixel());
+                end
                 STYLE_LATE_MAX: begin
                     store_query.push_back(late_max_query());
                     store_key.push_back(late_max_key(i % width, i / width));
@@ -469,8 +496,13 @@ module nae_tb;
         return (key_next < value_next) ? key_next : value_next;
     endfunction
 
-    function automatic bit may_offer(beat_t beat);
+    longint query_since = 0;     // cycle of each source's last transfer
+    longint key_since = 0;
+    longint value_since = 0;
+
+    function automatic bit may_offer(beat_t beat, longint since);
         if (!core_reset_acted) return 1'b0;
+        if (cycle < since + beat.pause) return 1'b0;
         if (beat.wait_phase > phase) return 1'b0;
         if (beat.wait_results > results_received) return 1'b0;
         if (beat.wait_kv > kv_accepted()) return 1'b0;
@@ -484,8 +516,11 @@ module nae_tb;
     bit error_armed = 1'b0;
     longint error_deadline = 0;
 
-    function automatic void note_transfer(beat_t beat);
+    function automatic void note_transfer(beat_t beat, string source);
         last_progress = cycle;
+        if (beat.pause > 0)
+            $display("BENCH NOTE %s source resumed at cycle %0d after %0d idle cycles, %0d %s",
+                     source, cycle, beat.pause, results_received, "results out");
         if (beat.flagged) begin
             error_armed = 1'b1;
             if (error_deadline < cycle + ERROR_LATENCY) error_deadline = cycle + ERROR_LATENCY;
@@ -499,12 +534,14 @@ module nae_tb;
                                core_low_edge(), core_high_edge()));
             if (inputs_must_stay_closed) fail("query transfer during the memory test");
             if (first_query_edge < 0 && rst_n) first_query_edge = core_high_edge();
-            note_transfer(query_beats[query_next]);
+            note_transfer(query_beats[query_next], "query");
             query_next++;
+            query_since = cycle;
         end
         while (query_next < query_beats.size() && query_beats[query_next].skipped) query_next++;
         if (!query_tvalid || query_tready) begin
-            if (query_next < query_beats.size() && may_offer(query_beats[query_next])) begin
+            if (query_next < query_beats.size() &&
+                may_offer(query_beats[query_next], query_since)) begin
                 query_tvalid <= 1'b1;
                 query_tdata <= query_beats[query_next].data;
                 query_tlast <= query_beats[query_next].last;
@@ -522,11 +559,12 @@ module nae_tb;
                                core_low_edge(), core_high_edge()));
             if (inputs_must_stay_closed) fail("key transfer during the memory test");
             if (first_kv_edge < 0 && rst_n) first_kv_edge = core_high_edge();
-            note_transfer(key_beats[key_next]);
+            note_transfer(key_beats[key_next], "key");
             key_next++;
+            key_since = cycle;
         end
         if (!key_tvalid || key_tready) begin
-            if (key_next < key_beats.size() && may_offer(key_beats[key_next])) begin
+            if (key_next < key_beats.size() && may_offer(key_beats[key_next], key_since)) begin
                 key_tvalid <= 1'b1;
                 key_tdata <= key_beats[key_next].data;
                 key_tlast <= key_beats[key_next].last;
@@ -543,11 +581,13 @@ module nae_tb;
                 fail($sformatf("value transfer at edge %0d of rst_n low, %0d after it rose",
                                core_low_edge(), core_high_edge()));
             if (inputs_must_stay_closed) fail("value transfer during the memory test");
-            note_transfer(value_beats[value_next]);
+            note_transfer(value_beats[value_next], "value");
             value_next++;
+            value_since = cycle;
         end
         if (!value_tvalid || value_tready) begin
-            if (value_next < value_beats.size() && may_offer(value_beats[value_next])) begin
+            if (value_next < value_beats.size() &&
+                may_offer(value_beats[value_next], value_since)) begin
                 value_tvalid <= 1'b1;
                 value_tdata <= value_beats[value_next].data;
                 value_tlast <= value_beats[value_next].last;
@@ -874,6 +914,16 @@ module nae_tb;
         value_beats[frames[f].first_kv].wait_phase = p;
     endfunction
 
+    // The source idles for the given number of cycles before it offers the beat.
+    function automatic void stall_query(int beat, int cycles);
+        query_beats[beat].pause = cycles;
+    endfunction
+
+    function automatic void stall_kv(int beat, int cycles);
+        key_beats[beat].pause = cycles;
+        value_beats[beat].pause = cycles;
+    endfunction
+
     // Holds the first key and value beat of frame f until its packet has been taken.
     function automatic void kv_after_packet(int f);
         key_beats[frames[f].first_kv].wait_queries = frames[f].first_query + 1;
@@ -885,14 +935,15 @@ module nae_tb;
         case (test_name)
             "workload": plan_frame(160, 16, 24, 140, STYLE_RANDOM, 24);
             "limits": plan_frame(320, 9, 10, 230, STYLE_EXTREME, 40);
-            "backpressure": plan_frame(160, 8, 30, 160, STYLE_RANDOM, 20);
+            "backpressure": plan_frame(160, 9, 30, 160, STYLE_SATURATED, 0);
             "query_holdback": begin
                 hold_queries = 1'b1;
                 plan_frame(160, 9, 36, 128, STYLE_RANDOM, 20);
             end
             "late_max": plan_frame(160, 7, 100, 181, STYLE_LATE_MAX, 0);
             "frames": begin
-                plan_frame(160, 8, 50, 200, STYLE_RANDOM, 16);
+                plan_frame(320, 7, 24, 150, STYLE_RANDOM, 24);
+                plan_frame(160, 7, 50, 200, STYLE_RANDOM, 16);
                 plan_frame(320, 9, 30, 90, STYLE_RANDOM, 40);
                 plan_frame(160, 7, 16, 255, STYLE_RANDOM, 24);
             end
@@ -907,11 +958,12 @@ module nae_tb;
             end
             "resets": begin
                 plan_frame(160, 9, 30, 128, STYLE_RANDOM, 20);
-                plan_frame(160, 12, 20, 170, STYLE_RANDOM, 20);
-                plan_frame(160, 9, 40, 128, STYLE_RANDOM, 16);
+                plan_frame(160, 10, 20, 170, STYLE_RANDOM, 20);
+                plan_frame(160, 7, 40, 128, STYLE_RANDOM, 16);
                 plan_frame(160, 9, 10, 200, STYLE_RANDOM, 40);
                 plan_frame(160, 7, 33, 128, STYLE_RANDOM, 20);
-                plan_frame(160, 7, 50, 111, STYLE_RANDOM, 20);
+                plan_frame(160, 9, 50, 111, STYLE_RANDOM, 20);
+                plan_frame(160, 7, 25, 140, STYLE_RANDOM, 30);
             end
             "passthru": plan_frame(160, 7, 30, 128, STYLE_RANDOM, 20);
             "mbist": plan_frame(160, 7, 30, 128, STYLE_RANDOM, 20);
@@ -949,7 +1001,14 @@ module nae_tb;
         wait_frames_done();
     endtask
 
+    // The data are extreme, and both sources also stall for long stretches in mid-row:
+    // keys and values in the last row that output row 0 needs and in the row that waits
+    // for a free slot, queries in rows 3 and 6.
     task automatic run_backpressure();
+        stall_kv(kv_index(0, 6, 100), 1500);
+        stall_query(query_index(0, 0, 3, 90), 3000);
+        stall_kv(kv_index(0, 8, 70), 3000);
+        stall_query(query_index(0, 0, 6, 30), 2500);
         ready_percent = 0;
         start_engine();
         wait (result_tvalid === 1'b1 && core_reset_acted);
@@ -972,16 +1031,17 @@ module nae_tb;
         wait_frames_done();
     endtask
 
-    // Frame 1 follows frame 0 at once and is aborted: its queries stop after two band
-    // rows and a half, and the packet of frame 2 follows once 170 of its results are out,
-    // which include the right edge of band 0 with its halo from band 1.
+    // Each frame follows the one before at once, and the width changes at every step.
+    // Frame 2 is aborted: its queries stop after two band rows and a half, and the packet
+    // of frame 3 follows once 170 of its results are out, which include the right edge
+    // of band 0 with its halo from band 1.
     task automatic run_frames();
         source_gap = 10;
-        for (int i = query_index(1, 0, 2, 80); i < frames[2].first_query; i++)
+        for (int i = query_index(2, 0, 2, 80); i < frames[3].first_query; i++)
             query_beats[i].skipped = 1'b1;
-        frames[1].cut_at_tuser = 1'b1;
-        query_beats[frames[2].first_query].flagged = 1'b1;
-        query_beats[frames[2].first_query].wait_results = frames[1].first_result + 170;
+        frames[2].cut_at_tuser = 1'b1;
+        query_beats[frames[3].first_query].flagged = 1'b1;
+        query_beats[frames[3].first_query].wait_results = frames[2].first_result + 170;
         start_engine();
         wait_frames_done();
         if (status_error !== 1'b1) fail("status_error not set after the abort");
@@ -1034,64 +1094,98 @@ module nae_tb;
         end_with_reset(3);
     endtask
 
+    // Lets the pixel clock run on for a few cycles after a pixel reset, then stops it.
+    task automatic stop_pixel_clock();
+        wait (!pixel_reset_request);
+        repeat (12) @(posedge pix_clk);
+        pix_running = 1'b0;
+    endtask
+
+    // Waits until the frames before f are out and frame f has every input of its output
+    // row 0, so that the stripes compute it, and then for the given number of cycles.
+    task automatic wait_computing(int f, int cycles);
+        while (frame_index < f ||
+               kv_accepted() < frames[f].first_kv + 7 * kv_row_beats(frames[f].width, 0) ||
+               query_next <= query_index(f, 0, 0, 159)) @(posedge clk);
+        wait_cycles(cycles);
+    endtask
+
+    function automatic void note_reset(string label, int f);
+        $display("BENCH NOTE %s at cycle %0d: frame %0d has %0d results out, %0d %s",
+                 label, cycle, f, results_of(f), kv_accepted() - frames[f].first_kv,
+                 $sformatf("key and %0d query beats in", query_next - frames[f].first_query));
+    endfunction
+
     // Each reset falls a different number of cycles after an input transfer, so that it
-    // meets every beat of the ingress's transfer of one pixel into the stripes.
+    // meets every beat of the ingress's transfer of one pixel into the stripes. Three
+    // core resets land while the stripes compute, each at another point of the frame,
+    // and the frame after each must come out complete.
     task automatic run_resets();
-        hold_frame(5, 5);
+        hold_frame(5, 4);
         start_engine();
 
         // core reset alone, shortest, during key and value traffic
         while (key_next < frames[0].first_kv + 500) @(posedge clk);
         wait_for_key_transfer();
+        note_reset("core reset during input traffic", 0);
         core_reset(8, 0.3, 0);
         check_reopen("core reset during input traffic");
 
-        // core reset alone, long, while results flow
+        // core reset alone, long, while results flow and the stripes compute the second row
         while (results_of(1) < 30) @(posedge clk);
         wait_for_query_transfer();
         wait_cycles(1);
+        note_reset("long core reset during result traffic", 1);
         core_reset(40, 0.6, 1);
         check_reopen("long core reset during result traffic");
 
-        // both resets, shortest, pixel reset inside the core reset
+        // pixel reset alone, shortest and long, while the core computes a whole frame
+        while (results_of(2) < 50) @(posedge clk);
         pix_running = 1'b1;
-        while (key_next < frames[2].first_kv + 400) @(posedge clk);
+        pixel_reset(4, 0.45);
+        while (results_of(2) < 600) @(posedge clk);
+        pixel_reset(25, 0.9);
+        stop_pixel_clock();
+
+        // both resets, shortest, pixel reset inside the core reset, about 120 cycles into
+        // the computation of the first row, while keys and values still arrive
+        wait_computing(3, 120);
+        pix_running = 1'b1;
         wait_for_key_transfer();
         wait_cycles(2);
         pixel_reset_length = 4;
         pixel_reset_fraction = 0.1;
         pixel_reset_delay = 1.3;
         pixel_reset_request = 1'b1;
-        core_reset(8, 0.85, 2);
-        wait (!pixel_reset_request);
+        note_reset("both resets, shortest", 3);
+        core_reset(8, 0.85, 3);
+        stop_pixel_clock();
         check_reopen("both resets, shortest");
 
-        // both resets, core reset inside a longer pixel reset
-        while (key_next < frames[3].first_kv + 600) @(posedge clk);
-        wait_for_key_transfer();
+        // core reset between frames, with the next frame waiting at the inputs
+        while (frame_index <= 4 || key_next < frames[5].first_kv) @(posedge clk);
+        wait_cycles(20);
+        note_reset("core reset between frames", 5);
+        core_reset(8, 0.5, -1);
+        check_reopen("core reset between frames");
+
+        // both resets, core reset inside a longer pixel reset, once the first two rows
+        // of that frame are out and right
+        while (results_of(5) < 320) @(posedge clk);
+        pix_running = 1'b1;
+        wait_for_query_transfer();
         pixel_reset_length = 20;
         pixel_reset_fraction = 0.7;
         pixel_reset_delay = 0.0;
         pixel_reset_request = 1'b1;
         wait_cycles(3);
-        core_reset(8, 0.1, 3);
-        wait (!pixel_reset_request);
+        note_reset("core reset inside a pixel reset", 5);
+        core_reset(8, 0.1, 5);
+        stop_pixel_clock();
         check_reopen("core reset inside a pixel reset");
 
-        // pixel reset alone, shortest and long, while the core computes
-        while (results_of(4) < 50) @(posedge clk);
-        pixel_reset(4, 0.45);
-        while (results_of(4) < 600) @(posedge clk);
-        pixel_reset(25, 0.9);
-
-        // core reset between frames, with the next frame waiting at the inputs, whose
-        // first two rows must then come out right
-        while (frame_index <= 4 || key_next < frames[5].first_kv) @(posedge clk);
-        wait_cycles(20);
-        core_reset(8, 0.5, -1);
-        check_reopen("core reset between frames");
-        while (results_of(5) < 320) @(posedge clk);
-        end_with_reset(5);
+        // the last frame must come out complete
+        wait_frames_done();
     endtask
 
     task automatic run_passthru();
