@@ -49,6 +49,15 @@ build/nae_stripe/nae_stripe.lef build/nae_stripe/nae_stripe_slow.lib build/nae_s
 place-def-%:
 	LEVEL=$* STAGE=5_place $(PNR_RUN) flow/write_def.tcl > build/$*/write_def.log 2>&1 || { tail -20 build/$*/write_def.log; exit 1; }
 
+# PLACED NETLIST
+# The flow's last netlist, and a copy without the scan outputs for the equivalence checker.
+.PRECIOUS: build/%/5_place.v build/%/5_place.noscan.v
+build/%/5_place.v build/%/5_place.noscan.v &: build/%/5_place.odb flow/write_netlist.tcl $(FLOW_COMMON)
+	LEVEL=$* STAGE=5_place $(PNR_RUN) flow/write_netlist.tcl > build/$*/write_netlist.log 2>&1 || { tail -20 build/$*/write_netlist.log; exit 1; }
+
+netlist-%: build/%/5_place.v
+	@echo "wrote $< and $(<:.v=.noscan.v)"
+
 build/%/5_place.png: build/%/5_place.odb flow/picture.tcl
 	LEVEL=$* STAGE=5_place QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > build/$*/picture.log 2>&1 || { tail -20 build/$*/picture.log; exit 1; }
 

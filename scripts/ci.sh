@@ -87,7 +87,7 @@ run early_stripe signoff run signoff/nae_stripe.toml --early build/nae_stripe/5_
 early_stripe=$!
 run early_top signoff run signoff/nae_top.toml --early build/nae_top/5_place.def -j 4 --out build/signoff/ci_top_early &
 early_top=$!
-run equiv make equiv
+run equiv make equiv-place equiv-broken-stripe equiv-broken-top
 wait $early_stripe $early_top
 for name in early_stripe early_top equiv; do
     record $name "$(cat $log/$name.status)"
