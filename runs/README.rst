@@ -123,4 +123,5 @@ eight stripes. The top's area of runs p2 and p3 was not kept.
      - 4,480
      - `Kept clock cells <p6-kept-clock-cells.rst>`_
 
-Synthesis counts are in `Sizing <sizing.rst>`_.
+Synthesis counts are in `Sizing <sizing.rst>`_, and excerpts of the partial sign-off runs
+in `Sign-off excerpts <signoff-excerpts.rst>`_.
