@@ -4,7 +4,7 @@ Sign-off excerpts
 Short excerpts of the partial sign-off runs of this pass. No whole sign-off run has been
 made yet, so every verdict is PARTIAL. The top's function checks are from ``make ci`` on a fresh
 clone of commit ``1101f25``, the stripe's from a run on the sources of commit ``4cb211b``,
-and the early checks from the placed designs of runs p6 (top) and p1 (stripe).
+and the early checks from the placed designs of runs p6 (top) and p2 (stripe).
 
 Top, function checks (bench of commit ``8f63c6f``, unchanged since)::
 
@@ -34,7 +34,7 @@ Top, early checks on the placed DEF of run p6::
     PASS  sdc          31 of 31 items passed, 226 s
     figures: timed_endpoints=37828 exceptions=18 excepted_endpoints=12 max_delays_ns=1.5112
 
-Stripe, early checks on the placed DEF of the first placement::
+Stripe, early checks on the placed DEF of run p2 (both levels pass them again in every CI run)::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  placement    2 of 2 items passed, 10 s
