@@ -95,7 +95,8 @@ mbist_fail     out   8     clk        bit ``s`` is set when stripe ``s`` found a
 Bits ``16*(s+1)+15 : 16*(s+1)`` of ``scan_in`` and ``scan_out`` belong to stripe ``s``
 and are timed against the shift clock of its group (``scan_clk0`` to ``scan_clk3`` for
 groups 0 to 3, where group ``g`` holds stripes ``g`` and ``g+4``). Bits 15:0 are timed
-against ``scan_clk0``.
+against ``scan_clk0``. In ``func`` the engine ignores ``scan_in``, and ``scan_out`` toggles
+with the last flop of each chain and carries nothing that the integrator may use.
 
 Stripe ports
 ------------
@@ -111,7 +112,6 @@ rst             in    1     synchronous reset, active high
 stripe_id       in    3     stripe number, tied at the top
 in_valid        in    1     a distribution-bus beat for this stripe
 in_kind         in    2     0 query, 1 key and value, 2 configuration, 3 unused
-in_last         in    1     last beat of a pixel
 in_data         in    128   beat data
 in_query_credit out   1     one query-class buffer beat was freed
 in_kv_credit    out   1     one key-and-value buffer beat was freed
@@ -133,10 +133,10 @@ Distribution bus
 ~~~~~~~~~~~~~~~~
 
 Beats reach a stripe in the order in which the ingress sent them. A query pixel is two
-beats (bits 127:0 first, then 255:128, ``in_last`` on the second), a key and value pixel
-four (key low, key high, value low, value high, ``in_last`` on the fourth), and a
-configuration packet one (bits 127:0 of the packet, ``in_last`` set). The configuration
-beat is sent to all eight stripes and uses the query-class buffer.
+beats (bits 127:0 first, then 255:128), a key and value pixel four (key low, key high,
+value low, value high), and a configuration packet one (bits 127:0 of the packet). The
+stripe counts the beats of each pixel itself, so the bus carries no last-beat flag. The
+configuration beat is sent to all eight stripes and uses the query-class buffer.
 
 Each stripe has four beats of query-class buffer and eight of key-and-value buffer. The
 ingress keeps a credit count per stripe and class, starting full after reset, and sends a

@@ -9,12 +9,10 @@ module nae_bus_stage #(
     input  wire         in_valid,
     input  wire [1:0]   in_kind,
     input  wire [7:0]   in_mask,
-    input  wire         in_last,
     input  wire [127:0] in_data,
     output wire         out_valid,         // to the next column and to this column's stripes
     output wire [1:0]   out_kind,
     output wire [7:0]   out_mask,
-    output wire         out_last,
     output wire [127:0] out_data,
     output wire         top_valid,         // stripe COLUMN
     output wire         bottom_valid,      // stripe COLUMN + 4
@@ -39,7 +37,6 @@ module nae_bus_stage #(
     reg         valid_reg;
     reg [1:0]   kind_reg;
     reg [7:0]   mask_reg;
-    reg         last_reg;
     reg [127:0] data_reg;
     reg         top_valid_reg;
     reg         bottom_valid_reg;
@@ -56,14 +53,12 @@ module nae_bus_stage #(
         end
         kind_reg <= in_kind;
         mask_reg <= in_mask;
-        last_reg <= in_last;
         data_reg <= in_data;
     end
 
     assign out_valid    = valid_reg;
     assign out_kind     = kind_reg;
     assign out_mask     = mask_reg;
-    assign out_last     = last_reg;
     assign out_data     = data_reg;
     assign top_valid    = top_valid_reg;
     assign bottom_valid = bottom_valid_reg;

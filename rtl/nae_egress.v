@@ -250,17 +250,29 @@ module nae_egress (
 
     // OUTPUT FIFO
     reg  [257:0] fifo_entry [0:3];
-    reg          result_valid_reg;
-    reg  [257:0] result_reg;
 
-    wire         can_load    = write_pointer != read_pointer && !abort_hold;
-    wire         load_result = can_load && (!result_valid_reg || result_tready);
     wire [257:0] pixel_entry = {first_pixel, row_done, chain_data[0], first_data};
 
     always @(posedge clk) begin
         if (pixel_done)
             fifo_entry[write_pointer[1:0]] <= pixel_entry;
     end
+
+    // RESULT PORT
+    // Two result registers take turns at the port, so that result_tready moves only the
+    // select and the valid flags. Each register loads from the FIFO while it is empty, and
+    // with both empty the selected one loads first, so the port keeps the FIFO's order.
+    reg          result_valid_a;
+    reg          result_valid_b;
+    reg          result_select;              // 1 presents register b
+    reg  [257:0] result_a;
+    reg  [257:0] result_b;
+
+    wire         can_load    = write_pointer != read_pointer && !abort_hold;
+    wire         load_result = can_load && !(result_valid_a && result_valid_b);
+    wire         load_b      = !result_valid_b && (result_valid_a || result_select);
+    wire         present     = result_select ? result_valid_b : result_valid_a;
+    wire         result_pop  = present && result_tready;
 
     always @(posedge clk) begin
         if (reset_reg) begin
@@ -274,22 +286,35 @@ module nae_egress (
         end
     end
 
-    // RESULT PORT
     always @(posedge clk) begin
-        if (reset_reg)
-            result_valid_reg <= 1'b0;
-        else if (load_result)
-            result_valid_reg <= 1'b1;
-        else if (result_tready)
-            result_valid_reg <= 1'b0;
-        if (load_result)
-            result_reg <= fifo_entry[read_pointer[1:0]];
+        if (reset_reg) begin
+            result_valid_a <= 1'b0;
+            result_valid_b <= 1'b0;
+            result_select  <= 1'b0;
+        end else begin
+            if (load_result && !load_b)
+                result_valid_a <= 1'b1;
+            else if (result_pop && !result_select)
+                result_valid_a <= 1'b0;
+            if (load_result && load_b)
+                result_valid_b <= 1'b1;
+            else if (result_pop && result_select)
+                result_valid_b <= 1'b0;
+            if (result_pop)
+                result_select <= !result_select;
+        end
+        if (load_result && !load_b)
+            result_a <= fifo_entry[read_pointer[1:0]];
+        if (load_result && load_b)
+            result_b <= fifo_entry[read_pointer[1:0]];
     end
 
-    assign result_tvalid = result_valid_reg;
-    assign result_tdata  = result_reg[255:0];
-    assign result_tlast  = result_reg[256];
-    assign result_tuser  = result_reg[257];
+    wire [257:0] result_port = result_select ? result_b : result_a;
+
+    assign result_tvalid = present;
+    assign result_tdata  = result_port[255:0];
+    assign result_tlast  = result_port[256];
+    assign result_tuser  = result_port[257];
 
     // ABORT STATUS
     reg idle_reg;
@@ -298,7 +323,7 @@ module nae_egress (
         if (reset_reg)
             idle_reg <= 1'b0;
         else
-            idle_reg <= abort_hold && !result_valid_reg;
+            idle_reg <= abort_hold && !result_valid_a && !result_valid_b;
     end
 
     assign idle = idle_reg;

@@ -24,7 +24,6 @@ module nae_ingress (
     output wire         bus_valid,
     output wire [1:0]   bus_kind,
     output wire [7:0]   bus_mask,
-    output wire         bus_last,
     output wire [127:0] bus_data,
     input  wire [7:0]   query_credit,      // one pulse per freed beat, stripe s at bit s
     input  wire [7:0]   kv_credit,
@@ -275,7 +274,6 @@ module nae_ingress (
     reg          bus_valid_reg;
     reg  [1:0]   bus_kind_reg;
     reg  [7:0]   bus_mask_reg;
-    reg          bus_last_reg;
     reg  [127:0] bus_data_reg;
     reg          select_query_high;
     reg          select_key_high;
@@ -314,10 +312,8 @@ module nae_ingress (
     always @(posedge clk) begin
         if (frame_clear) begin
             bus_valid_reg <= 1'b0;
-            bus_last_reg  <= 1'b0;
         end else begin
             bus_valid_reg <= fire;
-            bus_last_reg  <= final_beat || start_config;
         end
         bus_kind_reg <= fire_kind;
         bus_mask_reg <= fire ? fire_mask : 8'd0;
@@ -330,7 +326,6 @@ module nae_ingress (
     assign bus_valid = bus_valid_reg;
     assign bus_kind  = bus_kind_reg;
     assign bus_mask  = bus_mask_reg;
-    assign bus_last  = bus_last_reg;
     assign bus_data  = bus_data_reg;
 
     // QUERY STREAM

@@ -7,7 +7,6 @@ module nae_stripe #(
     input  wire [2:0]   stripe_id,
     input  wire         in_valid,
     input  wire [1:0]   in_kind,
-    input  wire         in_last,
     input  wire [127:0] in_data,
     output wire         in_query_credit,
     output wire         in_kv_credit,
@@ -40,7 +39,6 @@ module nae_stripe #(
     assign scan_out = 16'd0;
 
     // INPUT
-    // Beat positions come from the stripe's own counts, so in_last is not used.
     wire [15:0]  config_width;
     wire [15:0]  config_height;
     wire [7:0]   config_score_scale;

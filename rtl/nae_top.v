@@ -97,7 +97,6 @@ module nae_top (
     wire         ingress_valid;
     wire [1:0]   ingress_kind;
     wire [7:0]   ingress_mask;
-    wire         ingress_last;
     wire [127:0] ingress_data;
     wire [7:0]   query_credit;
     wire [7:0]   kv_credit;
@@ -128,7 +127,6 @@ module nae_top (
         .bus_valid        (ingress_valid),
         .bus_kind         (ingress_kind),
         .bus_mask         (ingress_mask),
-        .bus_last         (ingress_last),
         .bus_data         (ingress_data),
         .query_credit     (query_credit),
         .kv_credit        (kv_credit),
@@ -143,23 +141,19 @@ module nae_top (
     wire         stage0_valid;
     wire [1:0]   stage0_kind;
     wire [7:0]   stage0_mask;
-    wire         stage0_last;
     wire [127:0] stage0_data;
     wire [3:0]   stage0_credit;
     wire         stage1_valid;
     wire [1:0]   stage1_kind;
     wire [7:0]   stage1_mask;
-    wire         stage1_last;
     wire [127:0] stage1_data;
     wire [3:0]   stage1_credit;
     wire         stage2_valid;
     wire [1:0]   stage2_kind;
     wire [7:0]   stage2_mask;
-    wire         stage2_last;
     wire [127:0] stage2_data;
     wire [3:0]   stage2_credit;
     wire [1:0]   stage3_kind;
-    wire         stage3_last;
     wire [127:0] stage3_data;
     wire [3:0]   stage3_credit;
     wire [3:0]   stripe_rst;
@@ -174,12 +168,10 @@ module nae_top (
         .in_valid            (ingress_valid),
         .in_kind             (ingress_kind),
         .in_mask             (ingress_mask),
-        .in_last             (ingress_last),
         .in_data             (ingress_data),
         .out_valid           (stage0_valid),
         .out_kind            (stage0_kind),
         .out_mask            (stage0_mask),
-        .out_last            (stage0_last),
         .out_data            (stage0_data),
         .top_valid           (stripe_in_valid[0]),
         .bottom_valid        (stripe_in_valid[4]),
@@ -197,12 +189,10 @@ module nae_top (
         .in_valid            (stage0_valid),
         .in_kind             (stage0_kind),
         .in_mask             (stage0_mask),
-        .in_last             (stage0_last),
         .in_data             (stage0_data),
         .out_valid           (stage1_valid),
         .out_kind            (stage1_kind),
         .out_mask            (stage1_mask),
-        .out_last            (stage1_last),
         .out_data            (stage1_data),
         .top_valid           (stripe_in_valid[1]),
         .bottom_valid        (stripe_in_valid[5]),
@@ -220,12 +210,10 @@ module nae_top (
         .in_valid            (stage1_valid),
         .in_kind             (stage1_kind),
         .in_mask             (stage1_mask),
-        .in_last             (stage1_last),
         .in_data             (stage1_data),
         .out_valid           (stage2_valid),
         .out_kind            (stage2_kind),
         .out_mask            (stage2_mask),
-        .out_last            (stage2_last),
         .out_data            (stage2_data),
         .top_valid           (stripe_in_valid[2]),
         .bottom_valid        (stripe_in_valid[6]),
@@ -243,12 +231,10 @@ module nae_top (
         .in_valid            (stage2_valid),
         .in_kind             (stage2_kind),
         .in_mask             (stage2_mask),
-        .in_last             (stage2_last),
         .in_data             (stage2_data),
         .out_valid           (),
         .out_kind            (stage3_kind),
         .out_mask            (),
-        .out_last            (stage3_last),
         .out_data            (stage3_data),
         .top_valid           (stripe_in_valid[3]),
         .bottom_valid        (stripe_in_valid[7]),
@@ -278,7 +264,6 @@ module nae_top (
         .stripe_id       (3'd0),
         .in_valid        (stripe_in_valid[0]),
         .in_kind         (stage0_kind),
-        .in_last         (stage0_last),
         .in_data         (stage0_data),
         .in_query_credit (stripe_query_credit[0]),
         .in_kv_credit    (stripe_kv_credit[0]),
@@ -302,7 +287,6 @@ module nae_top (
         .stripe_id       (3'd1),
         .in_valid        (stripe_in_valid[1]),
         .in_kind         (stage1_kind),
-        .in_last         (stage1_last),
         .in_data         (stage1_data),
         .in_query_credit (stripe_query_credit[1]),
         .in_kv_credit    (stripe_kv_credit[1]),
@@ -326,7 +310,6 @@ module nae_top (
         .stripe_id       (3'd2),
         .in_valid        (stripe_in_valid[2]),
         .in_kind         (stage2_kind),
-        .in_last         (stage2_last),
         .in_data         (stage2_data),
         .in_query_credit (stripe_query_credit[2]),
         .in_kv_credit    (stripe_kv_credit[2]),
@@ -350,7 +333,6 @@ module nae_top (
         .stripe_id       (3'd3),
         .in_valid        (stripe_in_valid[3]),
         .in_kind         (stage3_kind),
-        .in_last         (stage3_last),
         .in_data         (stage3_data),
         .in_query_credit (stripe_query_credit[3]),
         .in_kv_credit    (stripe_kv_credit[3]),
@@ -374,7 +356,6 @@ module nae_top (
         .stripe_id       (3'd4),
         .in_valid        (stripe_in_valid[4]),
         .in_kind         (stage0_kind),
-        .in_last         (stage0_last),
         .in_data         (stage0_data),
         .in_query_credit (stripe_query_credit[4]),
         .in_kv_credit    (stripe_kv_credit[4]),
@@ -398,7 +379,6 @@ module nae_top (
         .stripe_id       (3'd5),
         .in_valid        (stripe_in_valid[5]),
         .in_kind         (stage1_kind),
-        .in_last         (stage1_last),
         .in_data         (stage1_data),
         .in_query_credit (stripe_query_credit[5]),
         .in_kv_credit    (stripe_kv_credit[5]),
@@ -422,7 +402,6 @@ module nae_top (
         .stripe_id       (3'd6),
         .in_valid        (stripe_in_valid[6]),
         .in_kind         (stage2_kind),
-        .in_last         (stage2_last),
         .in_data         (stage2_data),
         .in_query_credit (stripe_query_credit[6]),
         .in_kv_credit    (stripe_kv_credit[6]),
@@ -446,7 +425,6 @@ module nae_top (
         .stripe_id       (3'd7),
         .in_valid        (stripe_in_valid[7]),
         .in_kind         (stage3_kind),
-        .in_last         (stage3_last),
         .in_data         (stage3_data),
         .in_query_credit (stripe_query_credit[7]),
         .in_kv_credit    (stripe_kv_credit[7]),

@@ -13,7 +13,6 @@ module stripe_tb;
     logic [2:0]   stripe_id = 3'd0;
     logic         in_valid = 1'b0;
     logic [1:0]   in_kind = 2'd0;
-    logic         in_last = 1'b0;
     logic [127:0] in_data = '0;
     wire          in_query_credit;
     wire          in_kv_credit;
@@ -35,7 +34,6 @@ module stripe_tb;
         .stripe_id       (stripe_id),
         .in_valid        (in_valid),
         .in_kind         (in_kind),
-        .in_last         (in_last),
         .in_data         (in_data),
         .in_query_credit (in_query_credit),
         .in_kv_credit    (in_kv_credit),
@@ -296,7 +294,6 @@ module stripe_tb;
                     end
                     in_valid <= 1'b1;
                     in_kind  <= beat.kind;
-                    in_last  <= beat.last;
                     in_data  <= beat.data;
                 end
             end
