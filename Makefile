@@ -4,10 +4,10 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 PYTHON := python3
 
-.PHONY: all synth synth-stripe synth-top equiv equiv-stripe equiv-top equiv-place equiv-place-stripe equiv-place-top \
+.PHONY: all synth synth-stripe synth-top equiv equiv-stripe equiv-top equiv-routed equiv-routed-stripe equiv-routed-top \
   equiv-broken-stripe equiv-broken-top clean-stripe clean-top help FORCE
 .DELETE_ON_ERROR:
-.PRECIOUS: $(BUILD)/%/1_synth.inputs $(BUILD)/%/equiv.inputs $(BUILD)/%/equiv_place.inputs $(BUILD)/%/5_place.ref.v
+.PRECIOUS: $(BUILD)/%/1_synth.inputs $(BUILD)/%/equiv.inputs $(BUILD)/%/equiv_routed.inputs $(BUILD)/%/routed.ref.v
 
 all: synth equiv
 
@@ -75,15 +75,15 @@ equiv: equiv-stripe equiv-top
 equiv-stripe: $(BUILD)/nae_stripe/equiv.pass
 equiv-top: $(BUILD)/nae_top/equiv.pass
 
-# The placed netlist, the flow's last, against the same RTL with scan_en held at 0 and the scan outputs taken off.
-$(BUILD)/%/equiv_place.inputs: $(BUILD)/%/5_place.noscan.v $(BUILD)/%/5_place.ref.v FORCE
-	$(call refresh_stamp,$@,$(BUILD)/$*/5_place.noscan.v $(BUILD)/$*/5_place.ref.v $(BUILD)/$*/5_place.ref.v.boxes $(SLOW_LIBS) $(MACRO_LIB),$(EQUIV_VERSION) $(LEVEL_CLOCKS) $(EQUIV_SETTINGS) $(EQUIV_SCAN_ENABLE)=0 -$(EQUIV_SCAN_OUT))
+# The routed netlist, the flow's last, against the same RTL with scan_en held at 0 and the scan outputs taken off.
+$(BUILD)/%/equiv_routed.inputs: $(BUILD)/%/8_final.noscan.v $(BUILD)/%/routed.ref.v FORCE
+	$(call refresh_stamp,$@,$(BUILD)/$*/8_final.noscan.v $(BUILD)/$*/routed.ref.v $(BUILD)/$*/routed.ref.v.boxes $(SLOW_LIBS) $(MACRO_LIB),$(EQUIV_VERSION) $(LEVEL_CLOCKS) $(EQUIV_SETTINGS) $(EQUIV_SCAN_ENABLE)=0 -$(EQUIV_SCAN_OUT))
 
-equiv-place: equiv-place-stripe equiv-place-top
-equiv-place-stripe: $(BUILD)/nae_stripe/equiv_place.pass
-equiv-place-top: $(BUILD)/nae_top/equiv_place.pass
+equiv-routed: equiv-routed-stripe equiv-routed-top
+equiv-routed-stripe: $(BUILD)/nae_stripe/equiv_routed.pass
+equiv-routed-top: $(BUILD)/nae_top/equiv_routed.pass
 
-# The same job on a copy of the placed netlist with one gate changed must fail.
+# The same job on a copy of the routed netlist with one gate changed must fail.
 equiv-broken-stripe: $(BUILD)/nae_stripe/equiv_broken.fail
 equiv-broken-top: $(BUILD)/nae_top/equiv_broken.fail
 
@@ -106,7 +106,7 @@ clean-top:
 help:
 	@echo "synth-stripe synth-top   synthesis into $(BUILD)/<level>/1_synth.v"
 	@echo "equiv-stripe equiv-top   equivalence of each netlist against the RTL"
-	@echo "equiv-place-stripe equiv-place-top   equivalence of each placed netlist against the RTL"
+	@echo "equiv-routed-stripe equiv-routed-top   equivalence of each routed netlist against the RTL"
 	@echo "equiv-broken-stripe equiv-broken-top the same on a copy with one gate changed, which must fail"
 	@echo "clean-stripe clean-top   remove a level's build folder"
 

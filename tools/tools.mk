@@ -85,28 +85,28 @@ $(BUILD)/%/equiv.pass: $(BUILD)/%/equiv.inputs
 	    test $$status -eq 0
 	@cp $(equiv_dir)/run.log $@
 
-# PLACED NETLIST EQUIVALENCE
-# The placed netlist has scan flops, chains and scan_out drivers that the RTL lacks. The job holds scan_en at 0, and
+# ROUTED NETLIST EQUIVALENCE
+# The routed netlist has scan flops, chains and scan_out drivers that the RTL lacks. The job holds scan_en at 0, and
 # the scan outputs are taken off both sides: off the reference here, and off the flow's copy of the netlist
-# (5_place.noscan.v). The scan inputs then reach nothing that is compared but the boxes' own scan pins.
+# (8_final.noscan.v). The scan inputs then reach nothing that is compared but the boxes' own scan pins.
 EQUIV_SCAN_ENABLE := scan_en
 EQUIV_SCAN_OUT := scan_out
 
 # It comes from the inputs of synthesis, so it is written again after each synthesis run.
-$(BUILD)/%/5_place.ref.v: $(BUILD)/%/1_synth.v
+$(BUILD)/%/routed.ref.v: $(BUILD)/%/1_synth.v
 	@echo "reference of $(LEVEL_TOP) without $(EQUIV_SCAN_OUT) into $@"
 	@$(SYNTH) ref --top $(LEVEL_TOP) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIB),--lib $(lib)) \
 	    $(foreach box,$(LEVEL_BLACKBOX),--blackbox $(box)) --remove-port $(EQUIV_SCAN_OUT) \
-	    --findings $(@D)/5_place.ref.findings -o $@ $(LEVEL_RTL) > $(@D)/5_place.ref.log 2>&1 \
-	    || { tail -20 $(@D)/5_place.ref.log; exit 1; }
+	    --findings $(@D)/routed.ref.findings -o $@ $(LEVEL_RTL) > $(@D)/routed.ref.log 2>&1 \
+	    || { tail -20 $(@D)/routed.ref.log; exit 1; }
 
 # Runs the job in folder $1 on the netlist that the command $2 writes to in/net.v, and leaves the exit code in
 # $1/status.
-define equiv_place_run
+define equiv_routed_run
 	@rm -rf $1
 	@mkdir -p $1/in
-	@cp $(BUILD)/$*/5_place.ref.v $1/in/ref.v
-	@cp $(BUILD)/$*/5_place.ref.v.boxes $1/in/ref.v.boxes
+	@cp $(BUILD)/$*/routed.ref.v $1/in/ref.v
+	@cp $(BUILD)/$*/routed.ref.v.boxes $1/in/ref.v.boxes
 	@cp -r $(BUILD)/$*/1_synth.stages $1/in/stages
 	@$2
 	@{ echo "# written by tools/tools.mk"; \
@@ -134,26 +134,26 @@ define equiv_place_run
 	    echo "$(LEVEL_TOP): equivalence exit $$status in $$(( $$(date +%s) - start )) s (0 is the only pass)"
 endef
 
-equiv_place_dir = $(realpath $(BUILD))/$*/equiv_place
+equiv_routed_dir = $(realpath $(BUILD))/$*/equiv_routed
 equiv_broken_dir = $(realpath $(BUILD))/$*/equiv_broken
 
-$(BUILD)/%/equiv_place.pass: $(BUILD)/%/equiv_place.inputs
+$(BUILD)/%/equiv_routed.pass: $(BUILD)/%/equiv_routed.inputs
 	@rm -f $@
-	@echo "equivalence of the placed $(LEVEL_TOP) in $(equiv_place_dir)"
-	$(call equiv_place_run,$(equiv_place_dir),cp $(BUILD)/$*/5_place.noscan.v $(equiv_place_dir)/in/net.v)
-	@test "$$(cat $(equiv_place_dir)/status)" -eq 0
-	@cp $(equiv_place_dir)/run.log $@
+	@echo "equivalence of the routed $(LEVEL_TOP) in $(equiv_routed_dir)"
+	$(call equiv_routed_run,$(equiv_routed_dir),cp $(BUILD)/$*/8_final.noscan.v $(equiv_routed_dir)/in/net.v)
+	@test "$$(cat $(equiv_routed_dir)/status)" -eq 0
+	@cp $(equiv_routed_dir)/run.log $@
 
 # BROKEN COPY
-# The first AND2 of the placed netlist made an OR2: the same job must end in 1 (a difference) or 2 (no answer), or
+# The first AND2 of the routed netlist made an OR2: the same job must end in 1 (a difference) or 2 (no answer), or
 # the check is blind. Exit codes above 2 say that the job itself failed, and fail this target too.
 break_gate = sed '0,/^ AND2x2_ASAP7_75t_\(R\|L\|SL\) /s// OR2x2_ASAP7_75t_\1 /'
 
-$(BUILD)/%/equiv_broken.fail: $(BUILD)/%/equiv_place.inputs
+$(BUILD)/%/equiv_broken.fail: $(BUILD)/%/equiv_routed.inputs
 	@rm -f $@
-	@echo "equivalence of a broken copy of the placed $(LEVEL_TOP) in $(equiv_broken_dir)"
-	$(call equiv_place_run,$(equiv_broken_dir),$(break_gate) $(BUILD)/$*/5_place.noscan.v > $(equiv_broken_dir)/in/net.v)
-	@diff $(BUILD)/$*/5_place.noscan.v $(equiv_broken_dir)/in/net.v | grep "^>" || { echo "no gate was changed"; exit 1; }
+	@echo "equivalence of a broken copy of the routed $(LEVEL_TOP) in $(equiv_broken_dir)"
+	$(call equiv_routed_run,$(equiv_broken_dir),$(break_gate) $(BUILD)/$*/8_final.noscan.v > $(equiv_broken_dir)/in/net.v)
+	@diff $(BUILD)/$*/8_final.noscan.v $(equiv_broken_dir)/in/net.v | grep "^>" || { echo "no gate was changed"; exit 1; }
 	@status=$$(cat $(equiv_broken_dir)/status); test $$status -eq 1 -o $$status -eq 2 \
 	    || { echo "the broken copy was not failed with 1 or 2"; exit 1; }
 	@cp $(equiv_broken_dir)/run.log $@
