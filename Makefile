@@ -117,6 +117,12 @@ FORCE:
 ci:
 	bash scripts/ci.sh
 
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off command on each, and the project's own checks. It runs outside CI.
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh
+
 # UNIT BENCHES
 # Verilator builds each bench in the build folder, with the kit's cell models for the cells that the RTL names.
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell

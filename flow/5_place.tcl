@@ -6,6 +6,10 @@ set_routing_layers -signal $routing_layers
 # The scan stage's placement is the start, so the stitched chains keep their order.
 global_placement -timing_driven -skip_initial_place -density $place_density
 
+# PORT BUFFERS
+# Every port that switches meets a buffer first, so the wire outside sees a known load and drive.
+buffer_ports -inputs -outputs
+
 # DESIGN REPAIR
 # scan_en and test_mode are constant in func mode, and get their buffer trees only when
 # asked for by name.

@@ -61,6 +61,7 @@ for {set i 0} {$i < $columns} {incr i} {
   }
 }
 close $table
+puts $sources "# Written by flow/bumps.tcl from the top's floorplan: each bump feeds 12 um of its M9 strap."
 puts $sources "\[power\]"
 foreach net_name {VDD VSS} {
   puts $sources "sources.$net_name = \[[join [dict get $feeds $net_name] {, }]\]"

@@ -30,19 +30,37 @@ foreach view $block_lefs {
   read_lef $view
 }
 
-# The slow corner unless a view of another corner is being written.
+# The slow corner unless a view of another corner is being written. From the clock tree on, the flow
+# loads the slow and fast corners together, so that setup and hold are repaired at once.
 set corner SS
 if {[info exists ::env(CORNER)]} {
   set corner $::env(CORNER)
 }
-foreach vt $vt_name {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+set corners [list $corner]
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+}
+proc read_corner_libs {corner args} {
+  global platform vt_name block_libs
+  foreach vt $vt_name {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      read_liberty {*}$args [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+    }
+  }
+  read_liberty {*}$args $platform/lib/NLDM/fakeram_256x64.lib
+  if {[dict exists $block_libs $corner]} {
+    foreach view [dict get $block_libs $corner] {
+      read_liberty {*}$args $view
+    }
   }
 }
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-foreach view $block_libs {
-  read_liberty $view
+if {[llength $corners] == 1} {
+  read_corner_libs $corner
+} else {
+  define_corners {*}$corners
+  foreach each $corners {
+    read_corner_libs $each -corner $each
+  }
 }
 
 # CONSTRAINTS AND WIRES
@@ -62,6 +80,8 @@ proc read_func_constraints {} {
   if {[info exists signal_wire_layer]} {
     set_wire_rc -signal -layer $signal_wire_layer
   }
+  # The platform estimates clock wires at 51 ohm/um, while the tree runs on M5 at 19.
+  set_wire_rc -clock -layer M5
   set_timing_derate -early 0.95
   set_timing_derate -late 1.05
 }
@@ -72,8 +92,27 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 proc load_stage {name} {
   global build_dir dont_use
   read_db $build_dir/$name.odb
+  # Behind the tree, port budgets count from the registers' mean clock arrival.
+  if {[tree_built $name]} {
+    set ::clock_tree_built 1
+  }
   read_func_constraints
+  if {[tree_built $name]} {
+    set_propagated_clock [all_clocks]
+  }
   set_dont_use $dont_use
+  if {[tree_built $name]} {
+    allow_delay_cells
+  }
+}
+
+# The delay cells give hold repair more delay for their area than buffers do.
+proc allow_delay_cells {} {
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+}
+
+proc tree_built {name} {
+  return [expr {[scan $name %d] >= 6}]
 }
 
 proc save_stage {name} {
@@ -90,6 +129,15 @@ proc report_stage {name} {
   report_tns >> $report_dir/$name.summary.rpt
   report_design_area >> $report_dir/$name.summary.rpt
   puts "[string toupper $name]: wns [format %.1f [sta::worst_slack -max]] ps, tns [format %.1f [sta::total_negative_slack -max]] ps"
+}
+
+proc report_hold {name} {
+  global report_dir
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report_dir/$name.hold.rpt
+  set file [open $report_dir/$name.summary.rpt a]
+  puts $file "hold wns [format %.1f [sta::worst_slack -min]]"
+  close $file
+  puts "[string toupper $name]: hold wns [format %.1f [sta::worst_slack -min]] ps, tns [format %.1f [sta::total_negative_slack -min]] ps"
 }
 
 # SCAN CELLS

@@ -12,7 +12,11 @@ if {$role eq "slow"} {
 }
 
 # TIMING MODEL
-# Written from constraints without the driving cell, which the model would count into
-# every arc. Clocks are ideal until the stripe has its tree.
-estimate_parasitics -placement
+# Written from constraints without the driving cell, which the model would count into every arc. A routed
+# stripe is timed on its extracted wires and its built tree.
+if {[tree_built $stage]} {
+  read_spef $build_dir/8_final.spef
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${level}_$role -cell_name $level $build_dir/${level}_$role.lib

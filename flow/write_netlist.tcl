@@ -1,5 +1,9 @@
 source flow/common.tcl
 set stage $::env(STAGE)
+set out_stage $stage
+if {[info exists ::env(OUT_STAGE)]} {
+  set out_stage $::env(OUT_STAGE)
+}
 load_stage $stage
 set block [ord::get_db_block]
 
@@ -13,7 +17,7 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
-write_verilog -remove_cells $physical_only $build_dir/$stage.v
+write_verilog -remove_cells $physical_only $build_dir/$out_stage.v
 
 # COPY FOR THE EQUIVALENCE CHECKER
 # The RTL ties the scan outputs to 0 and the stitched chains drive them, so a second netlist is
@@ -29,4 +33,4 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "NETLIST: $dropped scan outputs taken off the copy"
-write_verilog -remove_cells $physical_only $build_dir/$stage.noscan.v
+write_verilog -remove_cells $physical_only $build_dir/$out_stage.noscan.v

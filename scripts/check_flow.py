@@ -71,6 +71,35 @@ def main():
     if wns >= 0 and key in pending:
         failures.append(f"{key} is pending but setup is met")
 
+    # HOLD, AND THE ROUTED DESIGN
+    # Hold and the routing counts are judged from the clock tree on, where the reports give them.
+    if args.stage >= "6":
+        match = re.search(r"^hold wns (-?[\d.]+)", text, re.M)
+        if not match:
+            print(f"{args.level} {args.stage}: no worst hold slack in {summary}")
+            return 1
+        hold = float(match[1])
+        key = f"{args.level}_{args.stage}_hold"
+        print(f"{args.level} {args.stage}: worst hold slack {hold:.1f} ps")
+        if hold < 0 and key not in pending:
+            failures.append(f"worst hold slack {hold:.1f} ps is negative and not pending")
+        if hold >= 0 and key in pending:
+            failures.append(f"{key} is pending but hold is met")
+    if args.stage.startswith("8"):
+        route = reports / f"{args.stage}.route.rpt"
+        counts = dict(re.findall(r"^(\w+) (\d+)$", route.read_text(), re.M)) if route.exists() else {}
+        for name in ("router_markers", "wiring_faults", "unrouted_nets", "supply_faults"):
+            if name not in counts:
+                print(f"{args.level} {args.stage}: no {name} in {route}")
+                return 1
+            count = int(counts[name])
+            key = f"{args.level}_{args.stage}_{name}"
+            print(f"{args.level} {args.stage}: {count} {name.replace('_', ' ')}")
+            if count and key not in pending:
+                failures.append(f"{count} {name.replace('_', ' ')}, not pending")
+            if not count and key in pending:
+                failures.append(f"{key} is pending but there are none")
+
     for failure in failures:
         print(f"{args.level} {args.stage}: FAIL {failure}")
     return 1 if failures else 0

@@ -37,11 +37,11 @@ function_group() {
 
 # FLOW CHECKS
 flow_group() {
-    run flow_stripe make place-nae_stripe stripe-views
+    run flow_stripe make route-nae_stripe stripe-views
     if [ "$(cat $log/flow_stripe.status)" -ne 0 ]; then
         return
     fi
-    run flow_top make place-nae_top
+    run flow_top make route-nae_top
 }
 
 SIGNOFF_FUNCTION=${SIGNOFF_FUNCTION:-lock,design,bench,mutants}
@@ -59,35 +59,47 @@ for name in signoff_stripe_function signoff_top_function flow_stripe flow_top; d
     fi
 done
 
-# PLACED DESIGN CHECKS
+# PLACED AND ROUTED DESIGN CHECKS
 for level in nae_stripe nae_top; do
-    run stage_$level python3 scripts/check_flow.py --level $level --stage 5_place
+    run stage_$level python3 scripts/check_flow.py --level $level --stage 8_route
     record stage_$level "$(cat $log/stage_$level.status)"
     run floorplan_$level make check-floorplan-$level
     record floorplan_$level "$(cat $log/floorplan_$level.status)"
 done
+run power_sources make check-power-sources
+record power_sources "$(cat $log/power_sources.status)"
 run unit_tests make unit-tests
 record unit_tests "$(cat $log/unit_tests.status)"
 run floorplan_cases make check-floorplan-cases
 record floorplan_cases "$(cat $log/floorplan_cases.status)"
 
-# A stage report with negative slack that nothing lists must fail the stage check.
-mkdir -p build/ci/bad_stage/nae_stripe/reports
-printf 'wns max -12.5\n' > build/ci/bad_stage/nae_stripe/reports/5_place.summary.rpt
-: > build/ci/bad_stage/nae_stripe/reports/5_place.check.rpt
-python3 scripts/check_flow.py --level nae_stripe --stage 5_place --build build/ci/bad_stage --pending /dev/null > "$log/stage_bad_case.log" 2>&1
-if [ $? -eq 1 ]; then
-    record stage_bad_case 0
-else
-    record stage_bad_case 1
-fi
+# A clean routed stage must pass the stage check, and one with negative slack or router markers that nothing lists
+# must fail it.
+stage_case() {
+    local name=$1 expected=$2 summary=$3 route=$4
+    local folder=build/ci/$name/nae_stripe/reports
+    mkdir -p $folder
+    printf "$summary" > $folder/8_route.summary.rpt
+    printf "$route" > $folder/8_route.route.rpt
+    : > $folder/8_route.check.rpt
+    python3 scripts/check_flow.py --level nae_stripe --stage 8_route --build build/ci/$name --pending /dev/null > "$log/$name.log" 2>&1
+    if [ $? -eq "$expected" ]; then
+        record $name 0
+    else
+        record $name 1
+    fi
+}
+clean_route='router_markers 0\nwiring_faults 0\nunrouted_nets 0\nsupply_faults 0\n'
+stage_case stage_good 0 'wns max 0\nhold wns 3.0\n' "$clean_route"
+stage_case stage_bad_setup 1 'wns max -12.5\nhold wns 3.0\n' "$clean_route"
+stage_case stage_bad_route 1 'wns max 0\nhold wns 3.0\n' 'router_markers 3\nwiring_faults 0\nunrouted_nets 0\nsupply_faults 0\n'
 
 # EARLY SIGN-OFF AND EQUIVALENCE
 run early_stripe signoff run signoff/nae_stripe.toml --early build/nae_stripe/5_place.def -j 4 --out build/signoff/ci_stripe_early &
 early_stripe=$!
 run early_top signoff run signoff/nae_top.toml --early build/nae_top/5_place.def -j 4 --out build/signoff/ci_top_early &
 early_top=$!
-run equiv make equiv-place equiv-broken-stripe equiv-broken-top
+run equiv make equiv-routed equiv-broken-stripe equiv-broken-top
 wait $early_stripe $early_top
 for name in early_stripe early_top equiv; do
     record $name "$(cat $log/$name.status)"

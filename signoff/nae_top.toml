@@ -1,4 +1,4 @@
-include = "signoff/nae_top.limits.toml"
+include = ["signoff/nae_top.limits.toml", "signoff/nae_top.power.toml"]
 design = "design.json"
 patience = 3
 

@@ -5,7 +5,7 @@ set block_libs {}
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 20
-set place_utilization 0.54             ;# scan netlist over free core, leaves room for tree and repair
+set place_utilization 0.575            ;# scan netlist over free core, sized so that the routed stripe lands at 63%
 set core_aspect 0.94                   ;# height over width
 set core_margin 1.08
 set macro_halo 1.08
@@ -39,3 +39,16 @@ set routing_layers M2-M6
 set routing_layer_max M6
 set supply_layer_max M6
 set place_density 0.62
+
+# CLOCK TREE
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 20
+set clock_max_slew 45                  ;# at the slow corner, so that the typical one stays under 60
+set hold_margin 10                     ;# flat timing reads hold inside a block a few ps worse
+
+# ROUTING
+set route_adjustments {M2 0.3 M3 0.2}
+set route_time_limit 3600
+set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}   ;# each threshold implant has its own
+set clock_routing_layers M2-M6

@@ -3,7 +3,7 @@ if {[info exists ::env(STRIPE_DIR)]} {
   set stripe_dir $::env(STRIPE_DIR)
 }
 set block_lefs [list $stripe_dir/nae_stripe.lef]
-set block_libs [list $stripe_dir/nae_stripe_slow.lib]
+set block_libs [dict create SS $stripe_dir/nae_stripe_slow.lib TT $stripe_dir/nae_stripe_typical.lib FF $stripe_dir/nae_stripe_fast.lib]
 
 # FLOORPLAN
 set site_name asap7sc7p5t
@@ -16,6 +16,7 @@ set east_strip 19.872
 set north_strip 25.92
 set south_strip 15.12
 set middle_channel 11.88
+set hub_reach 6.0                      ;# half width of the clock hub region at the channel mouth
 set column_channel 11.664
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
@@ -51,3 +52,16 @@ set routing_layers M2-M7
 set routing_layer_max M7
 set supply_layer_max M9
 set place_density 0.55
+
+# CLOCK TREE
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 20
+set clock_max_slew 45                  ;# at the slow corner, so that the typical one stays under 60
+set hold_margin 5                      ;# the top has no block boundary of its own to cover
+
+# ROUTING
+set route_adjustments {M2 0.3 M3 0.2}
+set route_time_limit 3600
+set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}   ;# each threshold implant has its own
+set clock_routing_layers M4-M7                ;# long clock wires stay on the layers that the tree was built for

@@ -1,0 +1,30 @@
+source flow/common.tcl
+load_stage 6_cts
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+
+# GLOBAL ROUTE
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $report_dir/7_groute.congestion.rpt -verbose
+
+# CLOCK TREE ON ROUTES
+# The tree was balanced on estimated wires, and its routes come out longer at the far end of the die.
+estimate_parasitics -global_routing
+repair_clock_tree -max_skew $clock_max_skew
+report_clock_skew > $report_dir/7_groute.skew.rpt
+
+# TIMING REPAIR
+# Repair on the routes' parasitics, then legalize and route again where cells changed.
+estimate_parasitics -global_routing
+report_stage 7_groute_before_repair
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
+detailed_placement
+check_placement -verbose
+global_route -congestion_report_file $report_dir/7_groute.congestion.rpt
+
+# TIMING
+estimate_parasitics -global_routing
+report_stage 7_groute
+report_hold 7_groute
+save_stage 7_groute

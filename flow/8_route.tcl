@@ -1,0 +1,64 @@
+source flow/common.tcl
+load_stage 7_groute
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+
+# GLOBAL ROUTE
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $report_dir/8_route.congestion.rpt
+
+# DETAILED ROUTE
+detailed_route -output_drc $report_dir/8_route.drc.rpt -bottom_routing_layer M2 -top_routing_layer $routing_layer_max \
+  -droute_time_limit $route_time_limit
+
+# ROUTED TIMING REPAIR
+set extraction_rules $platform/rcx_patterns.rules
+repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin [expr {$hold_margin / 2.0}] \
+  -extract_args [list -ext_model_file $extraction_rules] \
+  -route_args [list -bottom_routing_layer M2 -top_routing_layer $routing_layer_max]
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# CHECKS
+set wiring_faults [check_wiring]
+detailed_route -check_only -output_drc $report_dir/8_route.final_drc.rpt
+set drc_file [open $report_dir/8_route.final_drc.rpt]
+set route_markers [regexp -all -line {^\s*violation type} [read $drc_file]]
+close $drc_file
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+set supply_faults 0
+foreach supply {VDD VSS} {
+  if {[catch {check_power_grid -net $supply -dont_require_terminals}]} {
+    incr supply_faults
+  }
+}
+set route_file [open $report_dir/8_route.route.rpt w]
+puts $route_file "router_markers $route_markers"
+puts $route_file "wiring_faults $wiring_faults"
+puts $route_file "unrouted_nets $unrouted"
+puts $route_file "supply_faults $supply_faults"
+close $route_file
+puts "ROUTE: $wiring_faults wiring faults, $route_markers router markers, $unrouted unrouted nets, $supply_faults supplies not connected"
+
+# DATABASE
+# The database and the DEF are written before extraction, which drops the router's patches.
+save_stage 8_route
+write_def $build_dir/8_final.def
+
+# TIMING
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/8_final.spef
+report_stage 8_route
+report_hold 8_route
