@@ -152,7 +152,9 @@ egress raises ``out_take`` for one cycle for each pixel that it wants, and the s
 answers each request with two beats on ``out_valid`` (bits 127:0 then 255:128) in request
 order. The egress never asks for more than the 20 pixels of the row, and never has more
 than two requests unanswered. After the second beat of the twentieth pixel (``out_last``)
-the row is freed, and ``out_row_ready`` falls if no other row is finished.
+the row is freed, and ``out_row_ready`` falls if no other row is finished. ``out_data``
+and ``out_last`` are zero in every cycle in which ``out_valid`` is low, so the egress
+merges the stripes of a column and the chain from the east by OR, without a select.
 
 Handshakes that meet
 --------------------

@@ -45,7 +45,8 @@ module nae_egress_stage (
 
     // RESULT CHAIN
     // The egress pulls one stripe at a time, so at most one of the three sources is
-    // valid in a cycle.
+    // valid in a cycle, and each source holds zero while it is not valid. The sources
+    // are merged by OR, which keeps the late stripe valids out of the data path.
     reg         valid_reg;
     reg         last_reg;
     reg [127:0] data_reg;
@@ -55,16 +56,8 @@ module nae_egress_stage (
             valid_reg <= 1'b0;
         else
             valid_reg <= top_valid || bottom_valid || chain_in_valid;
-        if (top_valid) begin
-            last_reg <= top_last;
-            data_reg <= top_data;
-        end else if (bottom_valid) begin
-            last_reg <= bottom_last;
-            data_reg <= bottom_data;
-        end else begin
-            last_reg <= chain_in_last;
-            data_reg <= chain_in_data;
-        end
+        last_reg <= top_last || bottom_last || chain_in_last;
+        data_reg <= top_data | bottom_data | chain_in_data;
     end
 
     assign chain_out_valid = valid_reg;

@@ -199,9 +199,11 @@ module stripe_output (
     wire [1:0] rows_freed_next = result_rows_freed + {1'b0, row_freed};
     reg [127:0] upper_half;
 
+    // The beat register clears in the cycle after each beat, so out_data is zero whenever
+    // out_valid is low and the egress can merge the stripes' outputs without a select.
     nae_clock_gate u_data_gate (
         .clk       (clk),
-        .enable    (read_pipe[2] || second_beat),
+        .enable    (read_pipe[2] || second_beat || out_valid),
         .reset     (rst),
         .scan_en   (scan_en),
         .gated_clk (data_clk)
@@ -220,7 +222,12 @@ module stripe_output (
     end
 
     always @(posedge data_clk) begin
-        out_data <= read_pipe[2] ? value_rdata[127:0] : upper_half;
+        if (read_pipe[2])
+            out_data <= value_rdata[127:0];
+        else if (second_beat)
+            out_data <= upper_half;
+        else
+            out_data <= 128'd0;
     end
 
     always @(posedge clk) begin
