@@ -38,9 +38,27 @@ source /opt/signoff/sdc.tcl
 # Bits 15:0 are the top's own chains on group 0, and stripe s owns bits 16*(s+1) to 16*(s+1)+15 on group s mod 4.
 set shift_period 4000
 set test_budget [expr {0.25 * $shift_period}]
+
+# Groups 1 to 3 have registers only inside the stripes, which the top times through their models, so the mean
+# arrival of these clocks cannot be measured here. Their ports are timed against a virtual clock with the group's
+# phase and the mean arrival of group 0's registers, which the clock tree balances with the stripes' own registers.
+set group0_latency [mean_clock_arrival scan_clk0]
+for {set group 1} {$group < 4} {incr group} {
+    set rise [expr {1000 * $group}]
+    # Phase of the group at the boundary, for its scan ports only.
+    create_clock -name scan_port$group -period $shift_period -waveform [list $rise [expr {$rise + 2000}]]
+    set_clock_latency -source $group0_latency [get_clocks scan_port$group]
+    set_clock_uncertainty -setup 120 [get_clocks scan_port$group]
+    set_clock_uncertainty -hold 8 [get_clocks scan_port$group]
+}
+
 for {set owner 0} {$owner < 9} {incr owner} {
     set group [expr {$owner ? ($owner - 1) % 4 : 0}]
-    set outside [at_mean_arrival scan_clk$group]
+    if {$group} {
+        set outside [list -clock scan_port$group]
+    } else {
+        set outside [at_mean_arrival scan_clk0]
+    }
     set inputs {}
     set outputs {}
     for {set bit [expr {16 * $owner}]} {$bit < 16 * ($owner + 1)} {incr bit} {

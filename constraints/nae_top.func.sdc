@@ -80,9 +80,10 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[0] scan_out[1]}]
 # SCAN PORTS
 # With scan_en at 0 no scan flop takes its scan input, so scan_in reaches no register, and scan_out carries
 # nothing that the functional mode defines. The equivalence check of the routed netlist against the RTL, with
-# scan_en held at 0, proves the first. Both keep their port delays above.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# scan_en held at 0, proves the first. Only setup is dropped: the layout is repaired against these constraints,
+# and the hold checks that stay are the ones that shift needs on the same wires.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # RESETS
 # rst_n is asynchronous and feeds only the first stage of its synchronizer, so one core period bounds its route.

@@ -45,3 +45,15 @@ reason = "outside resets, each synchronized by two flops in its own domain"
 scheme = "static"
 from = ["test_mode"]
 reason = "test mode changes only with every clock stopped"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "pix_rst_n"]
+modes = ["capture"]
+reason = "in capture both synchronizers take group 0's shift clock, and their outputs are held inactive while test_mode is 1, so the tester's resets reach no register"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan_in reaches only the scan inputs of flops, which scan_en at 0 leaves unread in the functional mode; the routed netlist's equivalence with the RTL, with scan_en at 0, shows it"
