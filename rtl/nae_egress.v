@@ -304,9 +304,22 @@ module nae_egress (
                 result_select <= !result_select;
         end
         if (load_result && !load_b)
-            result_a <= fifo_entry[read_pointer[1:0]];
+            result_a[255:0] <= fifo_entry[read_pointer[1:0]][255:0];
         if (load_result && load_b)
-            result_b <= fifo_entry[read_pointer[1:0]];
+            result_b[255:0] <= fifo_entry[read_pointer[1:0]][255:0];
+    end
+
+    // result_tlast and result_tuser are known from the reset on, even with no result yet.
+    always @(posedge clk) begin
+        if (reset_reg) begin
+            result_a[257:256] <= 2'd0;
+            result_b[257:256] <= 2'd0;
+        end else begin
+            if (load_result && !load_b)
+                result_a[257:256] <= fifo_entry[read_pointer[1:0]][257:256];
+            if (load_result && load_b)
+                result_b[257:256] <= fifo_entry[read_pointer[1:0]][257:256];
+        end
     end
 
     wire [257:0] result_port = result_select ? result_b : result_a;
