@@ -11,6 +11,17 @@ module nae_tb;
     localparam int STALL_LIMIT = 20000;   // cycles without any transfer
     localparam int ERROR_LATENCY = 64;    // cycles from an offending beat to status_error
 
+    // A height whose last row index has bit 10 set, and how much of that frame runs
+    // before a core reset cuts it.
+    localparam int TALL_HEIGHT = 1027;
+    localparam int TALL_ROWS = 12;
+    localparam int TALL_RESULTS = 4 * 160;
+
+    // With one query every 20 cycles a band row of queries takes 3,200 cycles, longer than
+    // the stripes take to compute it, so each stripe waits for its queries and finishes its
+    // row after the stripe to its left, and the egress waits on every stripe in turn.
+    localparam int SLOW_QUERY_PAUSE = 19;
+
     // CLOCKS
 
     real clk_period = 0.6779;
@@ -20,9 +31,15 @@ module nae_tb;
     logic scan_clk = 1'b0;
     bit scan_running = 1'b0;
 
+    // The core clock stops low only while the test-mode part of passthru holds it.
+    bit clk_running = 1'b1;
+
     initial begin
         if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 0.6779;
-        forever #(clk_period / 2.0) clk = ~clk;
+        forever begin
+            #(clk_period / 2.0);
+            if (clk_running || clk) clk = ~clk;
+        end
     end
 
     // The pixel clock runs only where a run judges the pass-through or needs its
@@ -39,12 +56,15 @@ module nae_tb;
     end
 
     // The reference gets a few pulses in every run so that the shift clock generator
-    // reaches its start state, and runs on only where a run asks for it.
+    // reaches its start state, and runs on only where a run asks for it. It stops low.
     initial begin
         #0.05;
         repeat (8) #0.5 scan_clk = ~scan_clk;
-        wait (scan_running);
-        forever #0.5 scan_clk = ~scan_clk;
+        forever begin
+            wait (scan_running);
+            #0.5 scan_clk = 1'b1;
+            #0.5 scan_clk = 1'b0;
+        end
     end
 
     // DUT
@@ -338,16 +358,21 @@ module nae_tb;
         end
     endfunction
 
+    // A frame may carry the data of its first rows only, when a core reset cuts it before
+    // any later row is needed; such a frame is one band wide.
     function automatic int add_frame(int width, int height, int score_scale, int out_scale,
-                                     int style, int amplitude);
+                                     int style, int amplitude, int data_rows, int query_pause);
         frame_t frame;
         int bands;
         int first_column;
         int beats;
         int row_end [];
+        int rows;
         beat_t beat;
 
         bands = width / 160;
+        rows = (data_rows > 0 && data_rows < height) ? data_rows : height;
+        if (rows < height && bands > 1) fail("a frame cut short must be one band wide");
         frame.width = width;
         frame.height = height;
         frame.score_scale = score_scale;
@@ -361,7 +386,7 @@ module nae_tb;
         frame.cut_at_tuser = 1'b0;
         planned_results += width * height;
 
-        for (int i = 0; i < width * height; i++) begin
+        for (int i = 0; i < width * rows; i++) begin
             case (style)
                 STYLE_EXTREME: begin
                     store_query.push_back(extreme_pixel(amplitude));
@@ -391,7 +416,7 @@ module nae_tb;
         for (int b = 0; b < bands; b++) begin
             first_column = (b == 0) ? 0 : 160 * b - 3;
             beats = kv_row_beats(width, b);
-            for (int y = 0; y < height; y++) begin
+            for (int y = 0; y < rows; y++) begin
                 for (int i = 0; i < beats; i++) begin
                     beat = make_beat(store_key[frame.first_pixel + y * width + first_column + i],
                                      i == beats - 1, b == 0 && y == 0 && i == 0);
@@ -406,10 +431,11 @@ module nae_tb;
         // configuration packet and queries
         push_packet(width, height, score_scale, out_scale, 1'b0);
         for (int b = 0; b < bands; b++) begin
-            for (int y = 0; y < height; y++) begin
+            for (int y = 0; y < rows; y++) begin
                 for (int x = 160 * b; x < 160 * b + 160; x++) begin
                     beat = make_beat(store_query[frame.first_pixel + y * width + x],
                                      x == 160 * b + 159, 1'b0);
+                    beat.pause = query_pause;
                     if (hold_queries) beat.wait_kv = row_end[b * height + leading_row(y, height)];
                     query_beats.push_back(beat);
                 end
@@ -518,7 +544,7 @@ module nae_tb;
 
     function automatic void note_transfer(beat_t beat, string source);
         last_progress = cycle;
-        if (beat.pause > 0)
+        if (beat.pause >= 100)
             $display("BENCH NOTE %s source resumed at cycle %0d after %0d idle cycles, %0d %s",
                      source, cycle, beat.pause, results_received, "results out");
         if (beat.flagged) begin
@@ -870,6 +896,9 @@ module nae_tb;
         int out_scale;
         int style;
         int amplitude;
+        int data_rows;      // rows of data built, 0 for all
+        int query_pause;    // cycles the query source idles before each beat
+        bit holdback;       // query rows wait for their leading key and value row
     } plan_t;
 
     plan_t plans[$];
@@ -884,6 +913,9 @@ module nae_tb;
         plan.out_scale = out_scale;
         plan.style = style;
         plan.amplitude = amplitude;
+        plan.data_rows = 0;
+        plan.query_pause = 0;
+        plan.holdback = 1'b0;
         plans.push_back(plan);
     endfunction
 
@@ -901,8 +933,10 @@ module nae_tb;
                 push_packet(plans[i].width, plans[i].height, plans[i].score_scale,
                             plans[i].out_scale, 1'b0);
             end else begin
+                hold_queries = plans[i].holdback;
                 void'(add_frame(plans[i].width, plans[i].height, plans[i].score_scale,
-                                plans[i].out_scale, plans[i].style, plans[i].amplitude));
+                                plans[i].out_scale, plans[i].style, plans[i].amplitude,
+                                plans[i].data_rows, plans[i].query_pause));
             end
         end
     endfunction
@@ -934,11 +968,17 @@ module nae_tb;
         pix_running = test_name == "workload" || test_name == "passthru";
         case (test_name)
             "workload": plan_frame(160, 16, 24, 140, STYLE_RANDOM, 24);
-            "limits": plan_frame(320, 9, 10, 230, STYLE_EXTREME, 40);
+            "limits": begin
+                plan_frame(320, 9, 10, 230, STYLE_EXTREME, 40);
+                plan_frame(160, TALL_HEIGHT, 5, 97, STYLE_RANDOM, 30);
+                plans[1].data_rows = TALL_ROWS;
+            end
             "backpressure": plan_frame(160, 9, 30, 160, STYLE_SATURATED, 0);
             "query_holdback": begin
-                hold_queries = 1'b1;
                 plan_frame(160, 9, 36, 128, STYLE_RANDOM, 20);
+                plans[0].holdback = 1'b1;
+                plan_frame(160, 7, 44, 121, STYLE_RANDOM, 24);
+                plans[1].query_pause = SLOW_QUERY_PAUSE;
             end
             "late_max": plan_frame(160, 7, 100, 181, STYLE_LATE_MAX, 0);
             "frames": begin
@@ -995,10 +1035,14 @@ module nae_tb;
         end
     endtask
 
+    // The second frame is 1,027 rows tall, and a core reset cuts it once four of its rows
+    // are out and right.
     task automatic run_limits();
         source_gap = 15;
         start_engine();
-        wait_frames_done();
+        while (results_of(1) < TALL_RESULTS) @(posedge clk);
+        note_reset("core reset in the tall frame", 1);
+        end_with_reset(1);
     endtask
 
     // The data are extreme, and both sources also stall for long stretches in mid-row:
@@ -1210,6 +1254,52 @@ module nae_tb;
         pixel_reset(30, 0.05);
         wait_cycles(200);
         end_with_reset(0);
+        run_capture_cycles();
+    endtask
+
+    // TEST MODE
+    // With the core held in reset and the core and pixel clocks stopped, test_mode rises
+    // while the reference is stopped, as the tester does. In capture mode the pass-through
+    // takes the group 0 shift clock, which must rise on reference pulses 1, 5, 9 and so on
+    // from the start state, so from the ninth pulse on pix_out must be the pix_in of eight
+    // pulses before the latest rise. Seven capture cycles stay short of the nine edges after
+    // which the core's reset tail, which test mode releases, would open the inputs.
+    localparam int CAPTURE_PULSES = 28;
+
+    task automatic run_capture_cycles();
+        logic [257:0] offered [CAPTURE_PULSES + 1];
+        int group_pulse;
+
+        #(0.5 * clk_period);
+        rst_n = 1'b0;
+        wait_cycles(10);
+        clk_running = 1'b0;
+        pix_running = 1'b0;
+        scan_running = 1'b0;
+        #4.0;
+        if (clk !== 1'b0 || pix_clk !== 1'b0 || scan_clk !== 1'b0) fail("clocks did not stop low");
+        test_mode = 1'b1;
+        #2.0;
+
+        for (int p = 1; p <= CAPTURE_PULSES; p++) begin
+            offered[p] = {next_random(), next_random(), next_random(), next_random(), 2'(p)};
+            pix_in = offered[p];
+            #0.5 scan_clk = 1'b1;
+            #0.5 scan_clk = 1'b0;
+            group_pulse = p - (p - 1) % 4;
+            if (p >= 9 && pix_out !== offered[group_pulse - 8])
+                fail($sformatf("test mode: pix_out after reference pulse %0d is not the pix_in of pulse %0d",
+                               p, group_pulse - 8));
+        end
+
+        #2.0;
+        test_mode = 1'b0;
+        #2.0;
+        clk_running = 1'b1;
+        wait_cycles(10);
+        #(0.5 * clk_period);
+        rst_n = 1'b1;
+        wait_cycles(20);
     endtask
 
     task automatic run_mbist();
