@@ -90,6 +90,12 @@ equiv-broken-top: $(BUILD)/nae_top/equiv_broken.fail
 # PHYSICAL STAGES
 -include flow/flow.mk
 
+# THE PROJECT'S OWN CHECKS
+include tools/metrics.mk
+include flow/checks.mk
+include tools/reset.mk
+include tools/ir.mk
+
 ifeq ($(wildcard flow/flow.mk),)
 PHYSICAL_STAGES := floorplan pdn scan place cts route final
 $(foreach stage,$(PHYSICAL_STAGES),$(stage)-stripe $(stage)-top):
