@@ -367,9 +367,11 @@ it is ignored until the next core reset.
 Floorplan
 ---------
 
-The outline is about twice as wide as tall, with a first estimate of 566 x 278 um. The
-stripe may come out 10 to 15% larger than estimated, since ASAP7 adders and XORs are
-large, and the outline is fixed from the first full pass at RTL freeze.
+The outline is about twice as wide as tall. The first estimate was 566 x 278 um, and the
+first full pass fixed it at RTL freeze: each stripe is 137.376 x 129.600 um (core
+135.216 x 127.440 um), sized so that the routed stripe's standard cells, without fill,
+taps or decaps, take 63% of the core less the macros, and the engine is
+643.248 x 312.120 um.
 
 The stripes sit in two rows of four, stripes 0 to 3 in the top row and 4 to 7 in the
 bottom row, west to east. The bottom row is placed R0 and the top row MX, so each stripe's
@@ -378,8 +380,9 @@ north edge faces the middle channel.
 =================================== ============ ==========================================
 Region                              Size         Contents
 =================================== ============ ==========================================
-West strip                          about 30 um  query, key and value pins, clk, rst_n,
-                                                 ingress
+West strip                          about 39 um  query, key and value pins, clk, rst_n,
+                                                 ingress, and room for the hold repair
+                                                 of the 777 stream inputs
 Middle channel                      at most      distribution bus and its register stages,
                                     12 um        clock hub, pass-through second register,
                                                  clock and reset trunks
@@ -399,7 +402,13 @@ distribution bus therefore runs horizontally in the middle channel, while every 
 output rises on M7 over the top-row stripe of its column into the north strip. The
 pass-through crosses stripes 6 and 2 on M7 at the same x on both edges.
 
-Each stripe is about 120 x 113 um. Functional pins lie on the stripe's north edge and test
+The group clock multiplexers of the clock hub stand at the west end of the middle channel,
+beside the ``clk`` pin, so that the core clock meets them before any long wire and each
+group's tree runs out along the channel. The pixel clock's multiplexer stands beside
+``pix_clk`` under column 2, and the pass-through's second register is spread along the
+middle channel over column 2.
+
+Functional pins lie on the stripe's north edge and test
 pins on its south edge. The four key macros form a back-to-back pair of columns, two
 macros high, west of center, and the four value macros a second pair east of center, so
 that every pin edge faces logic rows. The lanes sit between the pairs and spill into the

@@ -7,8 +7,10 @@ set_routing_layers -signal $routing_layers
 global_placement -timing_driven -skip_initial_place -density $place_density
 
 # PORT BUFFERS
-# Every port that switches meets a buffer first, so the wire outside sees a known load and drive.
-buffer_ports -inputs -outputs
+# Every port that switches meets a buffer first, so the wire outside sees a known load and drive. Outputs take a
+# stronger buffer where the level above has long wires to drive.
+buffer_ports -inputs
+buffer_ports -outputs -buffer_cell $output_buffer
 
 # DESIGN REPAIR
 # scan_en and test_mode are constant in func mode, and get their buffer trees only when

@@ -17,6 +17,10 @@ allow_delay_cells
 estimate_parasitics -placement
 report_clock_skew > $report_dir/6_cts.skew.rpt
 
+# CONSTANT NETS
+# test_mode and scan_en are constant in the functional constraints, so their nets are buffered by name.
+repair_design -case_ports
+
 # TIMING REPAIR
 # Hold waits for the global routes, where the tree is evened out on its real wires, because buffers added for a
 # skew that the routes then remove are never taken out again.

@@ -16,7 +16,20 @@ detailed_route -output_drc $report_dir/8_route.drc.rpt -bottom_routing_layer M2 
 set extraction_rules $platform/rcx_patterns.rules
 repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin [expr {$hold_margin / 2.0}] \
   -extract_args [list -ext_model_file $extraction_rules] \
-  -route_args [list -bottom_routing_layer M2 -top_routing_layer $routing_layer_max]
+  -design_args [list -case_ports] -route_args [list -bottom_routing_layer M2 -top_routing_layer $routing_layer_max]
+
+# ECO
+# A narrow miss that the routed repair leaves gets a second pass on the routed database, which takes every gain,
+# shortens late nets that go round and moves the clocks of late registers.
+extract_parasitics -ext_model_file $extraction_rules
+set routed_setup [sta::worst_slack -max]
+set routed_hold [sta::worst_slack -min]
+puts [format "ROUTED REPAIR: setup %.1f ps, hold %.1f ps" $routed_setup $routed_hold]
+if {$routed_setup < 0 || $routed_hold < 0} {
+  repair_routed_timing -rounds 2 -more_rounds -all_gains -setup_margin 2 -hold_margin [expr {$hold_margin / 2.0}] \
+    -extract_args [list -ext_model_file $extraction_rules] \
+    -design_args [list -case_ports] -route_args [list -bottom_routing_layer M2 -top_routing_layer $routing_layer_max]
+}
 
 # FILL
 filler_placement $fill_cells

@@ -9,13 +9,16 @@ set die_width [expr {[$die xMax] / 1000.0}]
 set die_height [expr {[$die yMax] / 1000.0}]
 
 set straps [dict create VDD {} VSS {}]
+set strap_ends [dict create]
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach wire [$swire getWires] {
       if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} {
         continue
       }
-      dict lappend straps $net_name [expr {([$wire xMin] + [$wire xMax]) / 2000.0}]
+      set strap_x [expr {([$wire xMin] + [$wire xMax]) / 2000.0}]
+      dict lappend straps $net_name $strap_x
+      dict set strap_ends $strap_x [list [expr {[$wire yMin] / 1000.0}] [expr {[$wire yMax] / 1000.0}]]
     }
   }
   dict set straps $net_name [lsort -real -unique [dict get $straps $net_name]]
@@ -54,9 +57,13 @@ for {set i 0} {$i < $columns} {incr i} {
       error "no $net_name strap on M9 under the bump at $x $y"
     }
     puts $table [format "%s,%.3f,%.3f,%.3f" $net_name $x $y $nearest]
+    # A strap stops at the last M8 strap that it crosses, so the feed keeps to its ends.
+    lassign [dict get $strap_ends $nearest] strap_bottom strap_top
     for {set k 0} {$k <= 12} {incr k} {
       set feed_y [expr {$y - $bump_feed_um / 2 + $k * $bump_feed_um / 12}]
-      dict lappend feeds $net_name [format {["M9", %.3f, %.3f]} $nearest $feed_y]
+      if {$feed_y > $strap_bottom + 0.1 && $feed_y < $strap_top - 0.1} {
+        dict lappend feeds $net_name [format {["M9", %.3f, %.3f]} $nearest $feed_y]
+      }
     }
   }
 }

@@ -1,4 +1,4 @@
 # Written by flow/bumps.tcl from the top's floorplan: each bump feeds 12 um of its M9 strap.
 [power]
-sources.VDD = [["M9", 43.104, 25.060], ["M9", 43.104, 26.060], ["M9", 43.104, 27.060], ["M9", 43.104, 28.060], ["M9", 43.104, 29.060], ["M9", 43.104, 30.060], ["M9", 43.104, 31.060], ["M9", 43.104, 32.060], ["M9", 43.104, 33.060], ["M9", 43.104, 34.060], ["M9", 43.104, 35.060], ["M9", 43.104, 36.060], ["M9", 43.104, 37.060], ["M9", 43.104, 125.060], ["M9", 43.104, 126.060], ["M9", 43.104, 127.060], ["M9", 43.104, 128.060], ["M9", 43.104, 129.060], ["M9", 43.104, 130.060], ["M9", 43.104, 131.060], ["M9", 43.104, 132.060], ["M9", 43.104, 133.060], ["M9", 43.104, 134.060], ["M9", 43.104, 135.060], ["M9", 43.104, 136.060], ["M9", 43.104, 137.060], ["M9", 43.104, 225.060], ["M9", 43.104, 226.060], ["M9", 43.104, 227.060], ["M9", 43.104, 228.060], ["M9", 43.104, 229.060], ["M9", 43.104, 230.060], ["M9", 43.104, 231.060], ["M9", 43.104, 232.060], ["M9", 43.104, 233.060], ["M9", 43.104, 234.060], ["M9", 43.104, 235.060], ["M9", 43.104, 236.060], ["M9", 43.104, 237.060], ["M9", 93.104, 75.060], ["M9", 93.104, 76.060], ["M9", 93.104, 77.060], ["M9", 93.104, 78.060], ["M9", 93.104, 79.060], ["M9", 93.104, 80.060], ["M9", 93.104, 81.060], ["M9", 93.104, 82.060], ["M9", 93.104, 83.060], ["M9", 93.104, 84.060], ["M9", 93.104, 85.060], ["M9", 93.104, 86.060], ["M9", 93.104, 87.060], ["M9", 93.104, 175.060], ["M9", 93.104, 176.060], ["M9", 93.104, 177.060], ["M9", 93.104, 178.060], ["M9", 93.104, 179.060], ["M9", 93.104, 180.060], ["M9", 93.104, 181.060], ["M9", 93.104, 182.060], ["M9", 93.104, 183.060], ["M9", 93.104, 184.060], ["M9", 93.104, 185.060], ["M9", 93.104, 186.060], ["M9", 93.104, 187.060], ["M9", 93.104, 275.060], ["M9", 93.104, 276.060], ["M9", 93.104, 277.060], ["M9", 93.104, 278.060], ["M9", 93.104, 279.060], ["M9", 93.104, 280.060], ["M9", 93.104, 281.060], ["M9", 93.104, 282.060], ["M9", 93.104, 283.060], ["M9", 93.104, 284.060], ["M9", 93.104, 285.060], ["M9", 93.104, 286.060], ["M9", 93.104, 287.060], ["M9", 143.104, 25.060], ["M9", 143.104, 26.060], ["M9", 143.104, 27.060], ["M9", 143.104, 28.060], ["M9", 143.104, 29.060], ["M9", 143.104, 30.060], ["M9", 143.104, 31.060], ["M9", 143.104, 32.060], ["M9", 143.104, 33.060], ["M9", 143.104, 34.060], ["M9", 143.104, 35.060], ["M9", 143.104, 36.060], ["M9", 143.104, 37.060], ["M9", 143.104, 125.060], ["M9", 143.104, 126.060], ["M9", 143.104, 127.060], ["M9", 143.104, 128.060], ["M9", 143.104, 129.060], ["M9", 143.104, 130.060], ["M9", 143.104, 131.060], ["M9", 143.104, 132.060], ["M9", 143.104, 133.060], ["M9", 143.104, 134.060], ["M9", 143.104, 135.060], ["M9", 143.104, 136.060], ["M9", 143.104, 137.060], ["M9", 143.104, 225.060], ["M9", 143.104, 226.060], ["M9", 143.104, 227.060], ["M9", 143.104, 228.060], ["M9", 143.104, 229.060], ["M9", 143.104, 230.060], ["M9", 143.104, 231.060], ["M9", 143.104, 232.060], ["M9", 143.104, 233.060], ["M9", 143.104, 234.060], ["M9", 143.104, 235.060], ["M9", 143.104, 236.060], ["M9", 143.104, 237.060], ["M9", 193.104, 75.060], ["M9", 193.104, 76.060], ["M9", 193.104, 77.060], ["M9", 193.104, 78.060], ["M9", 193.104, 79.060], ["M9", 193.104, 80.060], ["M9", 193.104, 81.060], ["M9", 193.104, 82.060], ["M9", 193.104, 83.060], ["M9", 193.104, 84.060], ["M9", 193.104, 85.060], ["M9", 193.104, 86.060], ["M9", 193.104, 87.060], ["M9", 193.104, 175.060], ["M9", 193.104, 176.060], ["M9", 193.104, 177.060], ["M9", 193.104, 178.060], ["M9", 193.104, 179.060], ["M9", 193.104, 180.060], ["M9", 193.104, 181.060], ["M9", 193.104, 182.060], ["M9", 193.104, 183.060], ["M9", 193.104, 184.060], ["M9", 193.104, 185.060], ["M9", 193.104, 186.060], ["M9", 193.104, 187.060], ["M9", 193.104, 275.060], ["M9", 193.104, 276.060], ["M9", 193.104, 277.060], ["M9", 193.104, 278.060], ["M9", 193.104, 279.060], ["M9", 193.104, 280.060], ["M9", 193.104, 281.060], ["M9", 193.104, 282.060], ["M9", 193.104, 283.060], ["M9", 193.104, 284.060], ["M9", 193.104, 285.060], ["M9", 193.104, 286.060], ["M9", 193.104, 287.060], ["M9", 243.104, 25.060], ["M9", 243.104, 26.060], ["M9", 243.104, 27.060], ["M9", 243.104, 28.060], ["M9", 243.104, 29.060], ["M9", 243.104, 30.060], ["M9", 243.104, 31.060], ["M9", 243.104, 32.060], ["M9", 243.104, 33.060], ["M9", 243.104, 34.060], ["M9", 243.104, 35.060], ["M9", 243.104, 36.060], ["M9", 243.104, 37.060], ["M9", 243.104, 125.060], ["M9", 243.104, 126.060], ["M9", 243.104, 127.060], ["M9", 243.104, 128.060], ["M9", 243.104, 129.060], ["M9", 243.104, 130.060], ["M9", 243.104, 131.060], ["M9", 243.104, 132.060], ["M9", 243.104, 133.060], ["M9", 243.104, 134.060], ["M9", 243.104, 135.060], ["M9", 243.104, 136.060], ["M9", 243.104, 137.060], ["M9", 243.104, 225.060], ["M9", 243.104, 226.060], ["M9", 243.104, 227.060], ["M9", 243.104, 228.060], ["M9", 243.104, 229.060], ["M9", 243.104, 230.060], ["M9", 243.104, 231.060], ["M9", 243.104, 232.060], ["M9", 243.104, 233.060], ["M9", 243.104, 234.060], ["M9", 243.104, 235.060], ["M9", 243.104, 236.060], ["M9", 243.104, 237.060], ["M9", 293.104, 75.060], ["M9", 293.104, 76.060], ["M9", 293.104, 77.060], ["M9", 293.104, 78.060], ["M9", 293.104, 79.060], ["M9", 293.104, 80.060], ["M9", 293.104, 81.060], ["M9", 293.104, 82.060], ["M9", 293.104, 83.060], ["M9", 293.104, 84.060], ["M9", 293.104, 85.060], ["M9", 293.104, 86.060], ["M9", 293.104, 87.060], ["M9", 293.104, 175.060], ["M9", 293.104, 176.060], ["M9", 293.104, 177.060], ["M9", 293.104, 178.060], ["M9", 293.104, 179.060], ["M9", 293.104, 180.060], ["M9", 293.104, 181.060], ["M9", 293.104, 182.060], ["M9", 293.104, 183.060], ["M9", 293.104, 184.060], ["M9", 293.104, 185.060], ["M9", 293.104, 186.060], ["M9", 293.104, 187.060], ["M9", 293.104, 275.060], ["M9", 293.104, 276.060], ["M9", 293.104, 277.060], ["M9", 293.104, 278.060], ["M9", 293.104, 279.060], ["M9", 293.104, 280.060], ["M9", 293.104, 281.060], ["M9", 293.104, 282.060], ["M9", 293.104, 283.060], ["M9", 293.104, 284.060], ["M9", 293.104, 285.060], ["M9", 293.104, 286.060], ["M9", 293.104, 287.060], ["M9", 343.104, 25.060], ["M9", 343.104, 26.060], ["M9", 343.104, 27.060], ["M9", 343.104, 28.060], ["M9", 343.104, 29.060], ["M9", 343.104, 30.060], ["M9", 343.104, 31.060], ["M9", 343.104, 32.060], ["M9", 343.104, 33.060], ["M9", 343.104, 34.060], ["M9", 343.104, 35.060], ["M9", 343.104, 36.060], ["M9", 343.104, 37.060], ["M9", 343.104, 125.060], ["M9", 343.104, 126.060], ["M9", 343.104, 127.060], ["M9", 343.104, 128.060], ["M9", 343.104, 129.060], ["M9", 343.104, 130.060], ["M9", 343.104, 131.060], ["M9", 343.104, 132.060], ["M9", 343.104, 133.060], ["M9", 343.104, 134.060], ["M9", 343.104, 135.060], ["M9", 343.104, 136.060], ["M9", 343.104, 137.060], ["M9", 343.104, 225.060], ["M9", 343.104, 226.060], ["M9", 343.104, 227.060], ["M9", 343.104, 228.060], ["M9", 343.104, 229.060], ["M9", 343.104, 230.060], ["M9", 343.104, 231.060], ["M9", 343.104, 232.060], ["M9", 343.104, 233.060], ["M9", 343.104, 234.060], ["M9", 343.104, 235.060], ["M9", 343.104, 236.060], ["M9", 343.104, 237.060], ["M9", 393.104, 75.060], ["M9", 393.104, 76.060], ["M9", 393.104, 77.060], ["M9", 393.104, 78.060], ["M9", 393.104, 79.060], ["M9", 393.104, 80.060], ["M9", 393.104, 81.060], ["M9", 393.104, 82.060], ["M9", 393.104, 83.060], ["M9", 393.104, 84.060], ["M9", 393.104, 85.060], ["M9", 393.104, 86.060], ["M9", 393.104, 87.060], ["M9", 393.104, 175.060], ["M9", 393.104, 176.060], ["M9", 393.104, 177.060], ["M9", 393.104, 178.060], ["M9", 393.104, 179.060], ["M9", 393.104, 180.060], ["M9", 393.104, 181.060], ["M9", 393.104, 182.060], ["M9", 393.104, 183.060], ["M9", 393.104, 184.060], ["M9", 393.104, 185.060], ["M9", 393.104, 186.060], ["M9", 393.104, 187.060], ["M9", 393.104, 275.060], ["M9", 393.104, 276.060], ["M9", 393.104, 277.060], ["M9", 393.104, 278.060], ["M9", 393.104, 279.060], ["M9", 393.104, 280.060], ["M9", 393.104, 281.060], ["M9", 393.104, 282.060], ["M9", 393.104, 283.060], ["M9", 393.104, 284.060], ["M9", 393.104, 285.060], ["M9", 393.104, 286.060], ["M9", 393.104, 287.060], ["M9", 443.104, 25.060], ["M9", 443.104, 26.060], ["M9", 443.104, 27.060], ["M9", 443.104, 28.060], ["M9", 443.104, 29.060], ["M9", 443.104, 30.060], ["M9", 443.104, 31.060], ["M9", 443.104, 32.060], ["M9", 443.104, 33.060], ["M9", 443.104, 34.060], ["M9", 443.104, 35.060], ["M9", 443.104, 36.060], ["M9", 443.104, 37.060], ["M9", 443.104, 125.060], ["M9", 443.104, 126.060], ["M9", 443.104, 127.060], ["M9", 443.104, 128.060], ["M9", 443.104, 129.060], ["M9", 443.104, 130.060], ["M9", 443.104, 131.060], ["M9", 443.104, 132.060], ["M9", 443.104, 133.060], ["M9", 443.104, 134.060], ["M9", 443.104, 135.060], ["M9", 443.104, 136.060], ["M9", 443.104, 137.060], ["M9", 443.104, 225.060], ["M9", 443.104, 226.060], ["M9", 443.104, 227.060], ["M9", 443.104, 228.060], ["M9", 443.104, 229.060], ["M9", 443.104, 230.060], ["M9", 443.104, 231.060], ["M9", 443.104, 232.060], ["M9", 443.104, 233.060], ["M9", 443.104, 234.060], ["M9", 443.104, 235.060], ["M9", 443.104, 236.060], ["M9", 443.104, 237.060], ["M9", 493.104, 75.060], ["M9", 493.104, 76.060], ["M9", 493.104, 77.060], ["M9", 493.104, 78.060], ["M9", 493.104, 79.060], ["M9", 493.104, 80.060], ["M9", 493.104, 81.060], ["M9", 493.104, 82.060], ["M9", 493.104, 83.060], ["M9", 493.104, 84.060], ["M9", 493.104, 85.060], ["M9", 493.104, 86.060], ["M9", 493.104, 87.060], ["M9", 493.104, 175.060], ["M9", 493.104, 176.060], ["M9", 493.104, 177.060], ["M9", 493.104, 178.060], ["M9", 493.104, 179.060], ["M9", 493.104, 180.060], ["M9", 493.104, 181.060], ["M9", 493.104, 182.060], ["M9", 493.104, 183.060], ["M9", 493.104, 184.060], ["M9", 493.104, 185.060], ["M9", 493.104, 186.060], ["M9", 493.104, 187.060], ["M9", 493.104, 275.060], ["M9", 493.104, 276.060], ["M9", 493.104, 277.060], ["M9", 493.104, 278.060], ["M9", 493.104, 279.060], ["M9", 493.104, 280.060], ["M9", 493.104, 281.060], ["M9", 493.104, 282.060], ["M9", 493.104, 283.060], ["M9", 493.104, 284.060], ["M9", 493.104, 285.060], ["M9", 493.104, 286.060], ["M9", 493.104, 287.060], ["M9", 543.104, 25.060], ["M9", 543.104, 26.060], ["M9", 543.104, 27.060], ["M9", 543.104, 28.060], ["M9", 543.104, 29.060], ["M9", 543.104, 30.060], ["M9", 543.104, 31.060], ["M9", 543.104, 32.060], ["M9", 543.104, 33.060], ["M9", 543.104, 34.060], ["M9", 543.104, 35.060], ["M9", 543.104, 36.060], ["M9", 543.104, 37.060], ["M9", 543.104, 125.060], ["M9", 543.104, 126.060], ["M9", 543.104, 127.060], ["M9", 543.104, 128.060], ["M9", 543.104, 129.060], ["M9", 543.104, 130.060], ["M9", 543.104, 131.060], ["M9", 543.104, 132.060], ["M9", 543.104, 133.060], ["M9", 543.104, 134.060], ["M9", 543.104, 135.060], ["M9", 543.104, 136.060], ["M9", 543.104, 137.060], ["M9", 543.104, 225.060], ["M9", 543.104, 226.060], ["M9", 543.104, 227.060], ["M9", 543.104, 228.060], ["M9", 543.104, 229.060], ["M9", 543.104, 230.060], ["M9", 543.104, 231.060], ["M9", 543.104, 232.060], ["M9", 543.104, 233.060], ["M9", 543.104, 234.060], ["M9", 543.104, 235.060], ["M9", 543.104, 236.060], ["M9", 543.104, 237.060], ["M9", 593.104, 75.060], ["M9", 593.104, 76.060], ["M9", 593.104, 77.060], ["M9", 593.104, 78.060], ["M9", 593.104, 79.060], ["M9", 593.104, 80.060], ["M9", 593.104, 81.060], ["M9", 593.104, 82.060], ["M9", 593.104, 83.060], ["M9", 593.104, 84.060], ["M9", 593.104, 85.060], ["M9", 593.104, 86.060], ["M9", 593.104, 87.060], ["M9", 593.104, 175.060], ["M9", 593.104, 176.060], ["M9", 593.104, 177.060], ["M9", 593.104, 178.060], ["M9", 593.104, 179.060], ["M9", 593.104, 180.060], ["M9", 593.104, 181.060], ["M9", 593.104, 182.060], ["M9", 593.104, 183.060], ["M9", 593.104, 184.060], ["M9", 593.104, 185.060], ["M9", 593.104, 186.060], ["M9", 593.104, 187.060], ["M9", 593.104, 275.060], ["M9", 593.104, 276.060], ["M9", 593.104, 277.060], ["M9", 593.104, 278.060], ["M9", 593.104, 279.060], ["M9", 593.104, 280.060], ["M9", 593.104, 281.060], ["M9", 593.104, 282.060], ["M9", 593.104, 283.060], ["M9", 593.104, 284.060], ["M9", 593.104, 285.060], ["M9", 593.104, 286.060], ["M9", 593.104, 287.060]]
-sources.VSS = [["M9", 39.904, 75.060], ["M9", 39.904, 76.060], ["M9", 39.904, 77.060], ["M9", 39.904, 78.060], ["M9", 39.904, 79.060], ["M9", 39.904, 80.060], ["M9", 39.904, 81.060], ["M9", 39.904, 82.060], ["M9", 39.904, 83.060], ["M9", 39.904, 84.060], ["M9", 39.904, 85.060], ["M9", 39.904, 86.060], ["M9", 39.904, 87.060], ["M9", 39.904, 175.060], ["M9", 39.904, 176.060], ["M9", 39.904, 177.060], ["M9", 39.904, 178.060], ["M9", 39.904, 179.060], ["M9", 39.904, 180.060], ["M9", 39.904, 181.060], ["M9", 39.904, 182.060], ["M9", 39.904, 183.060], ["M9", 39.904, 184.060], ["M9", 39.904, 185.060], ["M9", 39.904, 186.060], ["M9", 39.904, 187.060], ["M9", 39.904, 275.060], ["M9", 39.904, 276.060], ["M9", 39.904, 277.060], ["M9", 39.904, 278.060], ["M9", 39.904, 279.060], ["M9", 39.904, 280.060], ["M9", 39.904, 281.060], ["M9", 39.904, 282.060], ["M9", 39.904, 283.060], ["M9", 39.904, 284.060], ["M9", 39.904, 285.060], ["M9", 39.904, 286.060], ["M9", 39.904, 287.060], ["M9", 89.904, 25.060], ["M9", 89.904, 26.060], ["M9", 89.904, 27.060], ["M9", 89.904, 28.060], ["M9", 89.904, 29.060], ["M9", 89.904, 30.060], ["M9", 89.904, 31.060], ["M9", 89.904, 32.060], ["M9", 89.904, 33.060], ["M9", 89.904, 34.060], ["M9", 89.904, 35.060], ["M9", 89.904, 36.060], ["M9", 89.904, 37.060], ["M9", 89.904, 125.060], ["M9", 89.904, 126.060], ["M9", 89.904, 127.060], ["M9", 89.904, 128.060], ["M9", 89.904, 129.060], ["M9", 89.904, 130.060], ["M9", 89.904, 131.060], ["M9", 89.904, 132.060], ["M9", 89.904, 133.060], ["M9", 89.904, 134.060], ["M9", 89.904, 135.060], ["M9", 89.904, 136.060], ["M9", 89.904, 137.060], ["M9", 89.904, 225.060], ["M9", 89.904, 226.060], ["M9", 89.904, 227.060], ["M9", 89.904, 228.060], ["M9", 89.904, 229.060], ["M9", 89.904, 230.060], ["M9", 89.904, 231.060], ["M9", 89.904, 232.060], ["M9", 89.904, 233.060], ["M9", 89.904, 234.060], ["M9", 89.904, 235.060], ["M9", 89.904, 236.060], ["M9", 89.904, 237.060], ["M9", 139.904, 75.060], ["M9", 139.904, 76.060], ["M9", 139.904, 77.060], ["M9", 139.904, 78.060], ["M9", 139.904, 79.060], ["M9", 139.904, 80.060], ["M9", 139.904, 81.060], ["M9", 139.904, 82.060], ["M9", 139.904, 83.060], ["M9", 139.904, 84.060], ["M9", 139.904, 85.060], ["M9", 139.904, 86.060], ["M9", 139.904, 87.060], ["M9", 139.904, 175.060], ["M9", 139.904, 176.060], ["M9", 139.904, 177.060], ["M9", 139.904, 178.060], ["M9", 139.904, 179.060], ["M9", 139.904, 180.060], ["M9", 139.904, 181.060], ["M9", 139.904, 182.060], ["M9", 139.904, 183.060], ["M9", 139.904, 184.060], ["M9", 139.904, 185.060], ["M9", 139.904, 186.060], ["M9", 139.904, 187.060], ["M9", 139.904, 275.060], ["M9", 139.904, 276.060], ["M9", 139.904, 277.060], ["M9", 139.904, 278.060], ["M9", 139.904, 279.060], ["M9", 139.904, 280.060], ["M9", 139.904, 281.060], ["M9", 139.904, 282.060], ["M9", 139.904, 283.060], ["M9", 139.904, 284.060], ["M9", 139.904, 285.060], ["M9", 139.904, 286.060], ["M9", 139.904, 287.060], ["M9", 189.904, 25.060], ["M9", 189.904, 26.060], ["M9", 189.904, 27.060], ["M9", 189.904, 28.060], ["M9", 189.904, 29.060], ["M9", 189.904, 30.060], ["M9", 189.904, 31.060], ["M9", 189.904, 32.060], ["M9", 189.904, 33.060], ["M9", 189.904, 34.060], ["M9", 189.904, 35.060], ["M9", 189.904, 36.060], ["M9", 189.904, 37.060], ["M9", 189.904, 125.060], ["M9", 189.904, 126.060], ["M9", 189.904, 127.060], ["M9", 189.904, 128.060], ["M9", 189.904, 129.060], ["M9", 189.904, 130.060], ["M9", 189.904, 131.060], ["M9", 189.904, 132.060], ["M9", 189.904, 133.060], ["M9", 189.904, 134.060], ["M9", 189.904, 135.060], ["M9", 189.904, 136.060], ["M9", 189.904, 137.060], ["M9", 189.904, 225.060], ["M9", 189.904, 226.060], ["M9", 189.904, 227.060], ["M9", 189.904, 228.060], ["M9", 189.904, 229.060], ["M9", 189.904, 230.060], ["M9", 189.904, 231.060], ["M9", 189.904, 232.060], ["M9", 189.904, 233.060], ["M9", 189.904, 234.060], ["M9", 189.904, 235.060], ["M9", 189.904, 236.060], ["M9", 189.904, 237.060], ["M9", 239.904, 75.060], ["M9", 239.904, 76.060], ["M9", 239.904, 77.060], ["M9", 239.904, 78.060], ["M9", 239.904, 79.060], ["M9", 239.904, 80.060], ["M9", 239.904, 81.060], ["M9", 239.904, 82.060], ["M9", 239.904, 83.060], ["M9", 239.904, 84.060], ["M9", 239.904, 85.060], ["M9", 239.904, 86.060], ["M9", 239.904, 87.060], ["M9", 239.904, 175.060], ["M9", 239.904, 176.060], ["M9", 239.904, 177.060], ["M9", 239.904, 178.060], ["M9", 239.904, 179.060], ["M9", 239.904, 180.060], ["M9", 239.904, 181.060], ["M9", 239.904, 182.060], ["M9", 239.904, 183.060], ["M9", 239.904, 184.060], ["M9", 239.904, 185.060], ["M9", 239.904, 186.060], ["M9", 239.904, 187.060], ["M9", 239.904, 275.060], ["M9", 239.904, 276.060], ["M9", 239.904, 277.060], ["M9", 239.904, 278.060], ["M9", 239.904, 279.060], ["M9", 239.904, 280.060], ["M9", 239.904, 281.060], ["M9", 239.904, 282.060], ["M9", 239.904, 283.060], ["M9", 239.904, 284.060], ["M9", 239.904, 285.060], ["M9", 239.904, 286.060], ["M9", 239.904, 287.060], ["M9", 289.904, 25.060], ["M9", 289.904, 26.060], ["M9", 289.904, 27.060], ["M9", 289.904, 28.060], ["M9", 289.904, 29.060], ["M9", 289.904, 30.060], ["M9", 289.904, 31.060], ["M9", 289.904, 32.060], ["M9", 289.904, 33.060], ["M9", 289.904, 34.060], ["M9", 289.904, 35.060], ["M9", 289.904, 36.060], ["M9", 289.904, 37.060], ["M9", 289.904, 125.060], ["M9", 289.904, 126.060], ["M9", 289.904, 127.060], ["M9", 289.904, 128.060], ["M9", 289.904, 129.060], ["M9", 289.904, 130.060], ["M9", 289.904, 131.060], ["M9", 289.904, 132.060], ["M9", 289.904, 133.060], ["M9", 289.904, 134.060], ["M9", 289.904, 135.060], ["M9", 289.904, 136.060], ["M9", 289.904, 137.060], ["M9", 289.904, 225.060], ["M9", 289.904, 226.060], ["M9", 289.904, 227.060], ["M9", 289.904, 228.060], ["M9", 289.904, 229.060], ["M9", 289.904, 230.060], ["M9", 289.904, 231.060], ["M9", 289.904, 232.060], ["M9", 289.904, 233.060], ["M9", 289.904, 234.060], ["M9", 289.904, 235.060], ["M9", 289.904, 236.060], ["M9", 289.904, 237.060], ["M9", 339.904, 75.060], ["M9", 339.904, 76.060], ["M9", 339.904, 77.060], ["M9", 339.904, 78.060], ["M9", 339.904, 79.060], ["M9", 339.904, 80.060], ["M9", 339.904, 81.060], ["M9", 339.904, 82.060], ["M9", 339.904, 83.060], ["M9", 339.904, 84.060], ["M9", 339.904, 85.060], ["M9", 339.904, 86.060], ["M9", 339.904, 87.060], ["M9", 339.904, 175.060], ["M9", 339.904, 176.060], ["M9", 339.904, 177.060], ["M9", 339.904, 178.060], ["M9", 339.904, 179.060], ["M9", 339.904, 180.060], ["M9", 339.904, 181.060], ["M9", 339.904, 182.060], ["M9", 339.904, 183.060], ["M9", 339.904, 184.060], ["M9", 339.904, 185.060], ["M9", 339.904, 186.060], ["M9", 339.904, 187.060], ["M9", 339.904, 275.060], ["M9", 339.904, 276.060], ["M9", 339.904, 277.060], ["M9", 339.904, 278.060], ["M9", 339.904, 279.060], ["M9", 339.904, 280.060], ["M9", 339.904, 281.060], ["M9", 339.904, 282.060], ["M9", 339.904, 283.060], ["M9", 339.904, 284.060], ["M9", 339.904, 285.060], ["M9", 339.904, 286.060], ["M9", 339.904, 287.060], ["M9", 389.904, 25.060], ["M9", 389.904, 26.060], ["M9", 389.904, 27.060], ["M9", 389.904, 28.060], ["M9", 389.904, 29.060], ["M9", 389.904, 30.060], ["M9", 389.904, 31.060], ["M9", 389.904, 32.060], ["M9", 389.904, 33.060], ["M9", 389.904, 34.060], ["M9", 389.904, 35.060], ["M9", 389.904, 36.060], ["M9", 389.904, 37.060], ["M9", 389.904, 125.060], ["M9", 389.904, 126.060], ["M9", 389.904, 127.060], ["M9", 389.904, 128.060], ["M9", 389.904, 129.060], ["M9", 389.904, 130.060], ["M9", 389.904, 131.060], ["M9", 389.904, 132.060], ["M9", 389.904, 133.060], ["M9", 389.904, 134.060], ["M9", 389.904, 135.060], ["M9", 389.904, 136.060], ["M9", 389.904, 137.060], ["M9", 389.904, 225.060], ["M9", 389.904, 226.060], ["M9", 389.904, 227.060], ["M9", 389.904, 228.060], ["M9", 389.904, 229.060], ["M9", 389.904, 230.060], ["M9", 389.904, 231.060], ["M9", 389.904, 232.060], ["M9", 389.904, 233.060], ["M9", 389.904, 234.060], ["M9", 389.904, 235.060], ["M9", 389.904, 236.060], ["M9", 389.904, 237.060], ["M9", 439.904, 75.060], ["M9", 439.904, 76.060], ["M9", 439.904, 77.060], ["M9", 439.904, 78.060], ["M9", 439.904, 79.060], ["M9", 439.904, 80.060], ["M9", 439.904, 81.060], ["M9", 439.904, 82.060], ["M9", 439.904, 83.060], ["M9", 439.904, 84.060], ["M9", 439.904, 85.060], ["M9", 439.904, 86.060], ["M9", 439.904, 87.060], ["M9", 439.904, 175.060], ["M9", 439.904, 176.060], ["M9", 439.904, 177.060], ["M9", 439.904, 178.060], ["M9", 439.904, 179.060], ["M9", 439.904, 180.060], ["M9", 439.904, 181.060], ["M9", 439.904, 182.060], ["M9", 439.904, 183.060], ["M9", 439.904, 184.060], ["M9", 439.904, 185.060], ["M9", 439.904, 186.060], ["M9", 439.904, 187.060], ["M9", 439.904, 275.060], ["M9", 439.904, 276.060], ["M9", 439.904, 277.060], ["M9", 439.904, 278.060], ["M9", 439.904, 279.060], ["M9", 439.904, 280.060], ["M9", 439.904, 281.060], ["M9", 439.904, 282.060], ["M9", 439.904, 283.060], ["M9", 439.904, 284.060], ["M9", 439.904, 285.060], ["M9", 439.904, 286.060], ["M9", 439.904, 287.060], ["M9", 489.904, 25.060], ["M9", 489.904, 26.060], ["M9", 489.904, 27.060], ["M9", 489.904, 28.060], ["M9", 489.904, 29.060], ["M9", 489.904, 30.060], ["M9", 489.904, 31.060], ["M9", 489.904, 32.060], ["M9", 489.904, 33.060], ["M9", 489.904, 34.060], ["M9", 489.904, 35.060], ["M9", 489.904, 36.060], ["M9", 489.904, 37.060], ["M9", 489.904, 125.060], ["M9", 489.904, 126.060], ["M9", 489.904, 127.060], ["M9", 489.904, 128.060], ["M9", 489.904, 129.060], ["M9", 489.904, 130.060], ["M9", 489.904, 131.060], ["M9", 489.904, 132.060], ["M9", 489.904, 133.060], ["M9", 489.904, 134.060], ["M9", 489.904, 135.060], ["M9", 489.904, 136.060], ["M9", 489.904, 137.060], ["M9", 489.904, 225.060], ["M9", 489.904, 226.060], ["M9", 489.904, 227.060], ["M9", 489.904, 228.060], ["M9", 489.904, 229.060], ["M9", 489.904, 230.060], ["M9", 489.904, 231.060], ["M9", 489.904, 232.060], ["M9", 489.904, 233.060], ["M9", 489.904, 234.060], ["M9", 489.904, 235.060], ["M9", 489.904, 236.060], ["M9", 489.904, 237.060], ["M9", 539.904, 75.060], ["M9", 539.904, 76.060], ["M9", 539.904, 77.060], ["M9", 539.904, 78.060], ["M9", 539.904, 79.060], ["M9", 539.904, 80.060], ["M9", 539.904, 81.060], ["M9", 539.904, 82.060], ["M9", 539.904, 83.060], ["M9", 539.904, 84.060], ["M9", 539.904, 85.060], ["M9", 539.904, 86.060], ["M9", 539.904, 87.060], ["M9", 539.904, 175.060], ["M9", 539.904, 176.060], ["M9", 539.904, 177.060], ["M9", 539.904, 178.060], ["M9", 539.904, 179.060], ["M9", 539.904, 180.060], ["M9", 539.904, 181.060], ["M9", 539.904, 182.060], ["M9", 539.904, 183.060], ["M9", 539.904, 184.060], ["M9", 539.904, 185.060], ["M9", 539.904, 186.060], ["M9", 539.904, 187.060], ["M9", 539.904, 275.060], ["M9", 539.904, 276.060], ["M9", 539.904, 277.060], ["M9", 539.904, 278.060], ["M9", 539.904, 279.060], ["M9", 539.904, 280.060], ["M9", 539.904, 281.060], ["M9", 539.904, 282.060], ["M9", 539.904, 283.060], ["M9", 539.904, 284.060], ["M9", 539.904, 285.060], ["M9", 539.904, 286.060], ["M9", 539.904, 287.060], ["M9", 589.904, 25.060], ["M9", 589.904, 26.060], ["M9", 589.904, 27.060], ["M9", 589.904, 28.060], ["M9", 589.904, 29.060], ["M9", 589.904, 30.060], ["M9", 589.904, 31.060], ["M9", 589.904, 32.060], ["M9", 589.904, 33.060], ["M9", 589.904, 34.060], ["M9", 589.904, 35.060], ["M9", 589.904, 36.060], ["M9", 589.904, 37.060], ["M9", 589.904, 125.060], ["M9", 589.904, 126.060], ["M9", 589.904, 127.060], ["M9", 589.904, 128.060], ["M9", 589.904, 129.060], ["M9", 589.904, 130.060], ["M9", 589.904, 131.060], ["M9", 589.904, 132.060], ["M9", 589.904, 133.060], ["M9", 589.904, 134.060], ["M9", 589.904, 135.060], ["M9", 589.904, 136.060], ["M9", 589.904, 137.060], ["M9", 589.904, 225.060], ["M9", 589.904, 226.060], ["M9", 589.904, 227.060], ["M9", 589.904, 228.060], ["M9", 589.904, 229.060], ["M9", 589.904, 230.060], ["M9", 589.904, 231.060], ["M9", 589.904, 232.060], ["M9", 589.904, 233.060], ["M9", 589.904, 234.060], ["M9", 589.904, 235.060], ["M9", 589.904, 236.060], ["M9", 589.904, 237.060]]
+sources.VDD = [["M9", 47.424, 25.060], ["M9", 47.424, 26.060], ["M9", 47.424, 27.060], ["M9", 47.424, 28.060], ["M9", 47.424, 29.060], ["M9", 47.424, 30.060], ["M9", 47.424, 31.060], ["M9", 47.424, 32.060], ["M9", 47.424, 33.060], ["M9", 47.424, 34.060], ["M9", 47.424, 35.060], ["M9", 47.424, 36.060], ["M9", 47.424, 37.060], ["M9", 47.424, 125.060], ["M9", 47.424, 126.060], ["M9", 47.424, 127.060], ["M9", 47.424, 128.060], ["M9", 47.424, 129.060], ["M9", 47.424, 130.060], ["M9", 47.424, 131.060], ["M9", 47.424, 132.060], ["M9", 47.424, 133.060], ["M9", 47.424, 134.060], ["M9", 47.424, 135.060], ["M9", 47.424, 136.060], ["M9", 47.424, 137.060], ["M9", 47.424, 225.060], ["M9", 47.424, 226.060], ["M9", 47.424, 227.060], ["M9", 47.424, 228.060], ["M9", 47.424, 229.060], ["M9", 47.424, 230.060], ["M9", 47.424, 231.060], ["M9", 47.424, 232.060], ["M9", 47.424, 233.060], ["M9", 47.424, 234.060], ["M9", 47.424, 235.060], ["M9", 47.424, 236.060], ["M9", 47.424, 237.060], ["M9", 97.424, 75.060], ["M9", 97.424, 76.060], ["M9", 97.424, 77.060], ["M9", 97.424, 78.060], ["M9", 97.424, 79.060], ["M9", 97.424, 80.060], ["M9", 97.424, 81.060], ["M9", 97.424, 82.060], ["M9", 97.424, 83.060], ["M9", 97.424, 84.060], ["M9", 97.424, 85.060], ["M9", 97.424, 86.060], ["M9", 97.424, 87.060], ["M9", 97.424, 175.060], ["M9", 97.424, 176.060], ["M9", 97.424, 177.060], ["M9", 97.424, 178.060], ["M9", 97.424, 179.060], ["M9", 97.424, 180.060], ["M9", 97.424, 181.060], ["M9", 97.424, 182.060], ["M9", 97.424, 183.060], ["M9", 97.424, 184.060], ["M9", 97.424, 185.060], ["M9", 97.424, 186.060], ["M9", 97.424, 187.060], ["M9", 97.424, 275.060], ["M9", 97.424, 276.060], ["M9", 97.424, 277.060], ["M9", 97.424, 278.060], ["M9", 97.424, 279.060], ["M9", 97.424, 280.060], ["M9", 97.424, 281.060], ["M9", 97.424, 282.060], ["M9", 97.424, 283.060], ["M9", 97.424, 284.060], ["M9", 97.424, 285.060], ["M9", 97.424, 286.060], ["M9", 97.424, 287.060], ["M9", 147.424, 25.060], ["M9", 147.424, 26.060], ["M9", 147.424, 27.060], ["M9", 147.424, 28.060], ["M9", 147.424, 29.060], ["M9", 147.424, 30.060], ["M9", 147.424, 31.060], ["M9", 147.424, 32.060], ["M9", 147.424, 33.060], ["M9", 147.424, 34.060], ["M9", 147.424, 35.060], ["M9", 147.424, 36.060], ["M9", 147.424, 37.060], ["M9", 147.424, 125.060], ["M9", 147.424, 126.060], ["M9", 147.424, 127.060], ["M9", 147.424, 128.060], ["M9", 147.424, 129.060], ["M9", 147.424, 130.060], ["M9", 147.424, 131.060], ["M9", 147.424, 132.060], ["M9", 147.424, 133.060], ["M9", 147.424, 134.060], ["M9", 147.424, 135.060], ["M9", 147.424, 136.060], ["M9", 147.424, 137.060], ["M9", 147.424, 225.060], ["M9", 147.424, 226.060], ["M9", 147.424, 227.060], ["M9", 147.424, 228.060], ["M9", 147.424, 229.060], ["M9", 147.424, 230.060], ["M9", 147.424, 231.060], ["M9", 147.424, 232.060], ["M9", 147.424, 233.060], ["M9", 147.424, 234.060], ["M9", 147.424, 235.060], ["M9", 147.424, 236.060], ["M9", 147.424, 237.060], ["M9", 197.424, 75.060], ["M9", 197.424, 76.060], ["M9", 197.424, 77.060], ["M9", 197.424, 78.060], ["M9", 197.424, 79.060], ["M9", 197.424, 80.060], ["M9", 197.424, 81.060], ["M9", 197.424, 82.060], ["M9", 197.424, 83.060], ["M9", 197.424, 84.060], ["M9", 197.424, 85.060], ["M9", 197.424, 86.060], ["M9", 197.424, 87.060], ["M9", 197.424, 175.060], ["M9", 197.424, 176.060], ["M9", 197.424, 177.060], ["M9", 197.424, 178.060], ["M9", 197.424, 179.060], ["M9", 197.424, 180.060], ["M9", 197.424, 181.060], ["M9", 197.424, 182.060], ["M9", 197.424, 183.060], ["M9", 197.424, 184.060], ["M9", 197.424, 185.060], ["M9", 197.424, 186.060], ["M9", 197.424, 187.060], ["M9", 197.424, 275.060], ["M9", 197.424, 276.060], ["M9", 197.424, 277.060], ["M9", 197.424, 278.060], ["M9", 197.424, 279.060], ["M9", 197.424, 280.060], ["M9", 197.424, 281.060], ["M9", 197.424, 282.060], ["M9", 197.424, 283.060], ["M9", 197.424, 284.060], ["M9", 197.424, 285.060], ["M9", 197.424, 286.060], ["M9", 197.424, 287.060], ["M9", 247.424, 25.060], ["M9", 247.424, 26.060], ["M9", 247.424, 27.060], ["M9", 247.424, 28.060], ["M9", 247.424, 29.060], ["M9", 247.424, 30.060], ["M9", 247.424, 31.060], ["M9", 247.424, 32.060], ["M9", 247.424, 33.060], ["M9", 247.424, 34.060], ["M9", 247.424, 35.060], ["M9", 247.424, 36.060], ["M9", 247.424, 37.060], ["M9", 247.424, 125.060], ["M9", 247.424, 126.060], ["M9", 247.424, 127.060], ["M9", 247.424, 128.060], ["M9", 247.424, 129.060], ["M9", 247.424, 130.060], ["M9", 247.424, 131.060], ["M9", 247.424, 132.060], ["M9", 247.424, 133.060], ["M9", 247.424, 134.060], ["M9", 247.424, 135.060], ["M9", 247.424, 136.060], ["M9", 247.424, 137.060], ["M9", 247.424, 225.060], ["M9", 247.424, 226.060], ["M9", 247.424, 227.060], ["M9", 247.424, 228.060], ["M9", 247.424, 229.060], ["M9", 247.424, 230.060], ["M9", 247.424, 231.060], ["M9", 247.424, 232.060], ["M9", 247.424, 233.060], ["M9", 247.424, 234.060], ["M9", 247.424, 235.060], ["M9", 247.424, 236.060], ["M9", 247.424, 237.060], ["M9", 297.424, 75.060], ["M9", 297.424, 76.060], ["M9", 297.424, 77.060], ["M9", 297.424, 78.060], ["M9", 297.424, 79.060], ["M9", 297.424, 80.060], ["M9", 297.424, 81.060], ["M9", 297.424, 82.060], ["M9", 297.424, 83.060], ["M9", 297.424, 84.060], ["M9", 297.424, 85.060], ["M9", 297.424, 86.060], ["M9", 297.424, 87.060], ["M9", 297.424, 175.060], ["M9", 297.424, 176.060], ["M9", 297.424, 177.060], ["M9", 297.424, 178.060], ["M9", 297.424, 179.060], ["M9", 297.424, 180.060], ["M9", 297.424, 181.060], ["M9", 297.424, 182.060], ["M9", 297.424, 183.060], ["M9", 297.424, 184.060], ["M9", 297.424, 185.060], ["M9", 297.424, 186.060], ["M9", 297.424, 187.060], ["M9", 297.424, 275.060], ["M9", 297.424, 276.060], ["M9", 297.424, 277.060], ["M9", 297.424, 278.060], ["M9", 297.424, 279.060], ["M9", 297.424, 280.060], ["M9", 297.424, 281.060], ["M9", 297.424, 282.060], ["M9", 297.424, 283.060], ["M9", 297.424, 284.060], ["M9", 297.424, 285.060], ["M9", 297.424, 286.060], ["M9", 297.424, 287.060], ["M9", 347.424, 25.060], ["M9", 347.424, 26.060], ["M9", 347.424, 27.060], ["M9", 347.424, 28.060], ["M9", 347.424, 29.060], ["M9", 347.424, 30.060], ["M9", 347.424, 31.060], ["M9", 347.424, 32.060], ["M9", 347.424, 33.060], ["M9", 347.424, 34.060], ["M9", 347.424, 35.060], ["M9", 347.424, 36.060], ["M9", 347.424, 37.060], ["M9", 347.424, 125.060], ["M9", 347.424, 126.060], ["M9", 347.424, 127.060], ["M9", 347.424, 128.060], ["M9", 347.424, 129.060], ["M9", 347.424, 130.060], ["M9", 347.424, 131.060], ["M9", 347.424, 132.060], ["M9", 347.424, 133.060], ["M9", 347.424, 134.060], ["M9", 347.424, 135.060], ["M9", 347.424, 136.060], ["M9", 347.424, 137.060], ["M9", 347.424, 225.060], ["M9", 347.424, 226.060], ["M9", 347.424, 227.060], ["M9", 347.424, 228.060], ["M9", 347.424, 229.060], ["M9", 347.424, 230.060], ["M9", 347.424, 231.060], ["M9", 347.424, 232.060], ["M9", 347.424, 233.060], ["M9", 347.424, 234.060], ["M9", 347.424, 235.060], ["M9", 347.424, 236.060], ["M9", 347.424, 237.060], ["M9", 397.424, 75.060], ["M9", 397.424, 76.060], ["M9", 397.424, 77.060], ["M9", 397.424, 78.060], ["M9", 397.424, 79.060], ["M9", 397.424, 80.060], ["M9", 397.424, 81.060], ["M9", 397.424, 82.060], ["M9", 397.424, 83.060], ["M9", 397.424, 84.060], ["M9", 397.424, 85.060], ["M9", 397.424, 86.060], ["M9", 397.424, 87.060], ["M9", 397.424, 175.060], ["M9", 397.424, 176.060], ["M9", 397.424, 177.060], ["M9", 397.424, 178.060], ["M9", 397.424, 179.060], ["M9", 397.424, 180.060], ["M9", 397.424, 181.060], ["M9", 397.424, 182.060], ["M9", 397.424, 183.060], ["M9", 397.424, 184.060], ["M9", 397.424, 185.060], ["M9", 397.424, 186.060], ["M9", 397.424, 187.060], ["M9", 397.424, 275.060], ["M9", 397.424, 276.060], ["M9", 397.424, 277.060], ["M9", 397.424, 278.060], ["M9", 397.424, 279.060], ["M9", 397.424, 280.060], ["M9", 397.424, 281.060], ["M9", 397.424, 282.060], ["M9", 397.424, 283.060], ["M9", 397.424, 284.060], ["M9", 397.424, 285.060], ["M9", 397.424, 286.060], ["M9", 397.424, 287.060], ["M9", 447.424, 25.060], ["M9", 447.424, 26.060], ["M9", 447.424, 27.060], ["M9", 447.424, 28.060], ["M9", 447.424, 29.060], ["M9", 447.424, 30.060], ["M9", 447.424, 31.060], ["M9", 447.424, 32.060], ["M9", 447.424, 33.060], ["M9", 447.424, 34.060], ["M9", 447.424, 35.060], ["M9", 447.424, 36.060], ["M9", 447.424, 37.060], ["M9", 447.424, 125.060], ["M9", 447.424, 126.060], ["M9", 447.424, 127.060], ["M9", 447.424, 128.060], ["M9", 447.424, 129.060], ["M9", 447.424, 130.060], ["M9", 447.424, 131.060], ["M9", 447.424, 132.060], ["M9", 447.424, 133.060], ["M9", 447.424, 134.060], ["M9", 447.424, 135.060], ["M9", 447.424, 136.060], ["M9", 447.424, 137.060], ["M9", 447.424, 225.060], ["M9", 447.424, 226.060], ["M9", 447.424, 227.060], ["M9", 447.424, 228.060], ["M9", 447.424, 229.060], ["M9", 447.424, 230.060], ["M9", 447.424, 231.060], ["M9", 447.424, 232.060], ["M9", 447.424, 233.060], ["M9", 447.424, 234.060], ["M9", 447.424, 235.060], ["M9", 447.424, 236.060], ["M9", 447.424, 237.060], ["M9", 497.424, 75.060], ["M9", 497.424, 76.060], ["M9", 497.424, 77.060], ["M9", 497.424, 78.060], ["M9", 497.424, 79.060], ["M9", 497.424, 80.060], ["M9", 497.424, 81.060], ["M9", 497.424, 82.060], ["M9", 497.424, 83.060], ["M9", 497.424, 84.060], ["M9", 497.424, 85.060], ["M9", 497.424, 86.060], ["M9", 497.424, 87.060], ["M9", 497.424, 175.060], ["M9", 497.424, 176.060], ["M9", 497.424, 177.060], ["M9", 497.424, 178.060], ["M9", 497.424, 179.060], ["M9", 497.424, 180.060], ["M9", 497.424, 181.060], ["M9", 497.424, 182.060], ["M9", 497.424, 183.060], ["M9", 497.424, 184.060], ["M9", 497.424, 185.060], ["M9", 497.424, 186.060], ["M9", 497.424, 187.060], ["M9", 497.424, 275.060], ["M9", 497.424, 276.060], ["M9", 497.424, 277.060], ["M9", 497.424, 278.060], ["M9", 497.424, 279.060], ["M9", 497.424, 280.060], ["M9", 497.424, 281.060], ["M9", 497.424, 282.060], ["M9", 497.424, 283.060], ["M9", 497.424, 284.060], ["M9", 497.424, 285.060], ["M9", 497.424, 286.060], ["M9", 497.424, 287.060], ["M9", 547.424, 25.060], ["M9", 547.424, 26.060], ["M9", 547.424, 27.060], ["M9", 547.424, 28.060], ["M9", 547.424, 29.060], ["M9", 547.424, 30.060], ["M9", 547.424, 31.060], ["M9", 547.424, 32.060], ["M9", 547.424, 33.060], ["M9", 547.424, 34.060], ["M9", 547.424, 35.060], ["M9", 547.424, 36.060], ["M9", 547.424, 37.060], ["M9", 547.424, 125.060], ["M9", 547.424, 126.060], ["M9", 547.424, 127.060], ["M9", 547.424, 128.060], ["M9", 547.424, 129.060], ["M9", 547.424, 130.060], ["M9", 547.424, 131.060], ["M9", 547.424, 132.060], ["M9", 547.424, 133.060], ["M9", 547.424, 134.060], ["M9", 547.424, 135.060], ["M9", 547.424, 136.060], ["M9", 547.424, 137.060], ["M9", 547.424, 225.060], ["M9", 547.424, 226.060], ["M9", 547.424, 227.060], ["M9", 547.424, 228.060], ["M9", 547.424, 229.060], ["M9", 547.424, 230.060], ["M9", 547.424, 231.060], ["M9", 547.424, 232.060], ["M9", 547.424, 233.060], ["M9", 547.424, 234.060], ["M9", 547.424, 235.060], ["M9", 547.424, 236.060], ["M9", 547.424, 237.060], ["M9", 597.424, 75.060], ["M9", 597.424, 76.060], ["M9", 597.424, 77.060], ["M9", 597.424, 78.060], ["M9", 597.424, 79.060], ["M9", 597.424, 80.060], ["M9", 597.424, 81.060], ["M9", 597.424, 82.060], ["M9", 597.424, 83.060], ["M9", 597.424, 84.060], ["M9", 597.424, 85.060], ["M9", 597.424, 86.060], ["M9", 597.424, 87.060], ["M9", 597.424, 175.060], ["M9", 597.424, 176.060], ["M9", 597.424, 177.060], ["M9", 597.424, 178.060], ["M9", 597.424, 179.060], ["M9", 597.424, 180.060], ["M9", 597.424, 181.060], ["M9", 597.424, 182.060], ["M9", 597.424, 183.060], ["M9", 597.424, 184.060], ["M9", 597.424, 185.060], ["M9", 597.424, 186.060], ["M9", 597.424, 187.060], ["M9", 597.424, 275.060], ["M9", 597.424, 276.060], ["M9", 597.424, 277.060], ["M9", 597.424, 278.060], ["M9", 597.424, 279.060], ["M9", 597.424, 280.060], ["M9", 597.424, 281.060], ["M9", 597.424, 282.060], ["M9", 597.424, 283.060], ["M9", 597.424, 284.060], ["M9", 597.424, 285.060], ["M9", 597.424, 286.060], ["M9", 597.424, 287.060]]
+sources.VSS = [["M9", 44.224, 75.060], ["M9", 44.224, 76.060], ["M9", 44.224, 77.060], ["M9", 44.224, 78.060], ["M9", 44.224, 79.060], ["M9", 44.224, 80.060], ["M9", 44.224, 81.060], ["M9", 44.224, 82.060], ["M9", 44.224, 83.060], ["M9", 44.224, 84.060], ["M9", 44.224, 85.060], ["M9", 44.224, 86.060], ["M9", 44.224, 87.060], ["M9", 44.224, 175.060], ["M9", 44.224, 176.060], ["M9", 44.224, 177.060], ["M9", 44.224, 178.060], ["M9", 44.224, 179.060], ["M9", 44.224, 180.060], ["M9", 44.224, 181.060], ["M9", 44.224, 182.060], ["M9", 44.224, 183.060], ["M9", 44.224, 184.060], ["M9", 44.224, 185.060], ["M9", 44.224, 186.060], ["M9", 44.224, 187.060], ["M9", 44.224, 275.060], ["M9", 44.224, 276.060], ["M9", 44.224, 277.060], ["M9", 44.224, 278.060], ["M9", 44.224, 279.060], ["M9", 44.224, 280.060], ["M9", 44.224, 281.060], ["M9", 44.224, 282.060], ["M9", 44.224, 283.060], ["M9", 44.224, 284.060], ["M9", 44.224, 285.060], ["M9", 44.224, 286.060], ["M9", 94.224, 25.060], ["M9", 94.224, 26.060], ["M9", 94.224, 27.060], ["M9", 94.224, 28.060], ["M9", 94.224, 29.060], ["M9", 94.224, 30.060], ["M9", 94.224, 31.060], ["M9", 94.224, 32.060], ["M9", 94.224, 33.060], ["M9", 94.224, 34.060], ["M9", 94.224, 35.060], ["M9", 94.224, 36.060], ["M9", 94.224, 37.060], ["M9", 94.224, 125.060], ["M9", 94.224, 126.060], ["M9", 94.224, 127.060], ["M9", 94.224, 128.060], ["M9", 94.224, 129.060], ["M9", 94.224, 130.060], ["M9", 94.224, 131.060], ["M9", 94.224, 132.060], ["M9", 94.224, 133.060], ["M9", 94.224, 134.060], ["M9", 94.224, 135.060], ["M9", 94.224, 136.060], ["M9", 94.224, 137.060], ["M9", 94.224, 225.060], ["M9", 94.224, 226.060], ["M9", 94.224, 227.060], ["M9", 94.224, 228.060], ["M9", 94.224, 229.060], ["M9", 94.224, 230.060], ["M9", 94.224, 231.060], ["M9", 94.224, 232.060], ["M9", 94.224, 233.060], ["M9", 94.224, 234.060], ["M9", 94.224, 235.060], ["M9", 94.224, 236.060], ["M9", 94.224, 237.060], ["M9", 144.224, 75.060], ["M9", 144.224, 76.060], ["M9", 144.224, 77.060], ["M9", 144.224, 78.060], ["M9", 144.224, 79.060], ["M9", 144.224, 80.060], ["M9", 144.224, 81.060], ["M9", 144.224, 82.060], ["M9", 144.224, 83.060], ["M9", 144.224, 84.060], ["M9", 144.224, 85.060], ["M9", 144.224, 86.060], ["M9", 144.224, 87.060], ["M9", 144.224, 175.060], ["M9", 144.224, 176.060], ["M9", 144.224, 177.060], ["M9", 144.224, 178.060], ["M9", 144.224, 179.060], ["M9", 144.224, 180.060], ["M9", 144.224, 181.060], ["M9", 144.224, 182.060], ["M9", 144.224, 183.060], ["M9", 144.224, 184.060], ["M9", 144.224, 185.060], ["M9", 144.224, 186.060], ["M9", 144.224, 187.060], ["M9", 144.224, 275.060], ["M9", 144.224, 276.060], ["M9", 144.224, 277.060], ["M9", 144.224, 278.060], ["M9", 144.224, 279.060], ["M9", 144.224, 280.060], ["M9", 144.224, 281.060], ["M9", 144.224, 282.060], ["M9", 144.224, 283.060], ["M9", 144.224, 284.060], ["M9", 144.224, 285.060], ["M9", 144.224, 286.060], ["M9", 194.224, 25.060], ["M9", 194.224, 26.060], ["M9", 194.224, 27.060], ["M9", 194.224, 28.060], ["M9", 194.224, 29.060], ["M9", 194.224, 30.060], ["M9", 194.224, 31.060], ["M9", 194.224, 32.060], ["M9", 194.224, 33.060], ["M9", 194.224, 34.060], ["M9", 194.224, 35.060], ["M9", 194.224, 36.060], ["M9", 194.224, 37.060], ["M9", 194.224, 125.060], ["M9", 194.224, 126.060], ["M9", 194.224, 127.060], ["M9", 194.224, 128.060], ["M9", 194.224, 129.060], ["M9", 194.224, 130.060], ["M9", 194.224, 131.060], ["M9", 194.224, 132.060], ["M9", 194.224, 133.060], ["M9", 194.224, 134.060], ["M9", 194.224, 135.060], ["M9", 194.224, 136.060], ["M9", 194.224, 137.060], ["M9", 194.224, 225.060], ["M9", 194.224, 226.060], ["M9", 194.224, 227.060], ["M9", 194.224, 228.060], ["M9", 194.224, 229.060], ["M9", 194.224, 230.060], ["M9", 194.224, 231.060], ["M9", 194.224, 232.060], ["M9", 194.224, 233.060], ["M9", 194.224, 234.060], ["M9", 194.224, 235.060], ["M9", 194.224, 236.060], ["M9", 194.224, 237.060], ["M9", 244.224, 75.060], ["M9", 244.224, 76.060], ["M9", 244.224, 77.060], ["M9", 244.224, 78.060], ["M9", 244.224, 79.060], ["M9", 244.224, 80.060], ["M9", 244.224, 81.060], ["M9", 244.224, 82.060], ["M9", 244.224, 83.060], ["M9", 244.224, 84.060], ["M9", 244.224, 85.060], ["M9", 244.224, 86.060], ["M9", 244.224, 87.060], ["M9", 244.224, 175.060], ["M9", 244.224, 176.060], ["M9", 244.224, 177.060], ["M9", 244.224, 178.060], ["M9", 244.224, 179.060], ["M9", 244.224, 180.060], ["M9", 244.224, 181.060], ["M9", 244.224, 182.060], ["M9", 244.224, 183.060], ["M9", 244.224, 184.060], ["M9", 244.224, 185.060], ["M9", 244.224, 186.060], ["M9", 244.224, 187.060], ["M9", 244.224, 275.060], ["M9", 244.224, 276.060], ["M9", 244.224, 277.060], ["M9", 244.224, 278.060], ["M9", 244.224, 279.060], ["M9", 244.224, 280.060], ["M9", 244.224, 281.060], ["M9", 244.224, 282.060], ["M9", 244.224, 283.060], ["M9", 244.224, 284.060], ["M9", 244.224, 285.060], ["M9", 244.224, 286.060], ["M9", 294.224, 25.060], ["M9", 294.224, 26.060], ["M9", 294.224, 27.060], ["M9", 294.224, 28.060], ["M9", 294.224, 29.060], ["M9", 294.224, 30.060], ["M9", 294.224, 31.060], ["M9", 294.224, 32.060], ["M9", 294.224, 33.060], ["M9", 294.224, 34.060], ["M9", 294.224, 35.060], ["M9", 294.224, 36.060], ["M9", 294.224, 37.060], ["M9", 294.224, 125.060], ["M9", 294.224, 126.060], ["M9", 294.224, 127.060], ["M9", 294.224, 128.060], ["M9", 294.224, 129.060], ["M9", 294.224, 130.060], ["M9", 294.224, 131.060], ["M9", 294.224, 132.060], ["M9", 294.224, 133.060], ["M9", 294.224, 134.060], ["M9", 294.224, 135.060], ["M9", 294.224, 136.060], ["M9", 294.224, 137.060], ["M9", 294.224, 225.060], ["M9", 294.224, 226.060], ["M9", 294.224, 227.060], ["M9", 294.224, 228.060], ["M9", 294.224, 229.060], ["M9", 294.224, 230.060], ["M9", 294.224, 231.060], ["M9", 294.224, 232.060], ["M9", 294.224, 233.060], ["M9", 294.224, 234.060], ["M9", 294.224, 235.060], ["M9", 294.224, 236.060], ["M9", 294.224, 237.060], ["M9", 344.224, 75.060], ["M9", 344.224, 76.060], ["M9", 344.224, 77.060], ["M9", 344.224, 78.060], ["M9", 344.224, 79.060], ["M9", 344.224, 80.060], ["M9", 344.224, 81.060], ["M9", 344.224, 82.060], ["M9", 344.224, 83.060], ["M9", 344.224, 84.060], ["M9", 344.224, 85.060], ["M9", 344.224, 86.060], ["M9", 344.224, 87.060], ["M9", 344.224, 175.060], ["M9", 344.224, 176.060], ["M9", 344.224, 177.060], ["M9", 344.224, 178.060], ["M9", 344.224, 179.060], ["M9", 344.224, 180.060], ["M9", 344.224, 181.060], ["M9", 344.224, 182.060], ["M9", 344.224, 183.060], ["M9", 344.224, 184.060], ["M9", 344.224, 185.060], ["M9", 344.224, 186.060], ["M9", 344.224, 187.060], ["M9", 344.224, 275.060], ["M9", 344.224, 276.060], ["M9", 344.224, 277.060], ["M9", 344.224, 278.060], ["M9", 344.224, 279.060], ["M9", 344.224, 280.060], ["M9", 344.224, 281.060], ["M9", 344.224, 282.060], ["M9", 344.224, 283.060], ["M9", 344.224, 284.060], ["M9", 344.224, 285.060], ["M9", 344.224, 286.060], ["M9", 394.224, 25.060], ["M9", 394.224, 26.060], ["M9", 394.224, 27.060], ["M9", 394.224, 28.060], ["M9", 394.224, 29.060], ["M9", 394.224, 30.060], ["M9", 394.224, 31.060], ["M9", 394.224, 32.060], ["M9", 394.224, 33.060], ["M9", 394.224, 34.060], ["M9", 394.224, 35.060], ["M9", 394.224, 36.060], ["M9", 394.224, 37.060], ["M9", 394.224, 125.060], ["M9", 394.224, 126.060], ["M9", 394.224, 127.060], ["M9", 394.224, 128.060], ["M9", 394.224, 129.060], ["M9", 394.224, 130.060], ["M9", 394.224, 131.060], ["M9", 394.224, 132.060], ["M9", 394.224, 133.060], ["M9", 394.224, 134.060], ["M9", 394.224, 135.060], ["M9", 394.224, 136.060], ["M9", 394.224, 137.060], ["M9", 394.224, 225.060], ["M9", 394.224, 226.060], ["M9", 394.224, 227.060], ["M9", 394.224, 228.060], ["M9", 394.224, 229.060], ["M9", 394.224, 230.060], ["M9", 394.224, 231.060], ["M9", 394.224, 232.060], ["M9", 394.224, 233.060], ["M9", 394.224, 234.060], ["M9", 394.224, 235.060], ["M9", 394.224, 236.060], ["M9", 394.224, 237.060], ["M9", 444.224, 75.060], ["M9", 444.224, 76.060], ["M9", 444.224, 77.060], ["M9", 444.224, 78.060], ["M9", 444.224, 79.060], ["M9", 444.224, 80.060], ["M9", 444.224, 81.060], ["M9", 444.224, 82.060], ["M9", 444.224, 83.060], ["M9", 444.224, 84.060], ["M9", 444.224, 85.060], ["M9", 444.224, 86.060], ["M9", 444.224, 87.060], ["M9", 444.224, 175.060], ["M9", 444.224, 176.060], ["M9", 444.224, 177.060], ["M9", 444.224, 178.060], ["M9", 444.224, 179.060], ["M9", 444.224, 180.060], ["M9", 444.224, 181.060], ["M9", 444.224, 182.060], ["M9", 444.224, 183.060], ["M9", 444.224, 184.060], ["M9", 444.224, 185.060], ["M9", 444.224, 186.060], ["M9", 444.224, 187.060], ["M9", 444.224, 275.060], ["M9", 444.224, 276.060], ["M9", 444.224, 277.060], ["M9", 444.224, 278.060], ["M9", 444.224, 279.060], ["M9", 444.224, 280.060], ["M9", 444.224, 281.060], ["M9", 444.224, 282.060], ["M9", 444.224, 283.060], ["M9", 444.224, 284.060], ["M9", 444.224, 285.060], ["M9", 444.224, 286.060], ["M9", 494.224, 25.060], ["M9", 494.224, 26.060], ["M9", 494.224, 27.060], ["M9", 494.224, 28.060], ["M9", 494.224, 29.060], ["M9", 494.224, 30.060], ["M9", 494.224, 31.060], ["M9", 494.224, 32.060], ["M9", 494.224, 33.060], ["M9", 494.224, 34.060], ["M9", 494.224, 35.060], ["M9", 494.224, 36.060], ["M9", 494.224, 37.060], ["M9", 494.224, 125.060], ["M9", 494.224, 126.060], ["M9", 494.224, 127.060], ["M9", 494.224, 128.060], ["M9", 494.224, 129.060], ["M9", 494.224, 130.060], ["M9", 494.224, 131.060], ["M9", 494.224, 132.060], ["M9", 494.224, 133.060], ["M9", 494.224, 134.060], ["M9", 494.224, 135.060], ["M9", 494.224, 136.060], ["M9", 494.224, 137.060], ["M9", 494.224, 225.060], ["M9", 494.224, 226.060], ["M9", 494.224, 227.060], ["M9", 494.224, 228.060], ["M9", 494.224, 229.060], ["M9", 494.224, 230.060], ["M9", 494.224, 231.060], ["M9", 494.224, 232.060], ["M9", 494.224, 233.060], ["M9", 494.224, 234.060], ["M9", 494.224, 235.060], ["M9", 494.224, 236.060], ["M9", 494.224, 237.060], ["M9", 544.224, 75.060], ["M9", 544.224, 76.060], ["M9", 544.224, 77.060], ["M9", 544.224, 78.060], ["M9", 544.224, 79.060], ["M9", 544.224, 80.060], ["M9", 544.224, 81.060], ["M9", 544.224, 82.060], ["M9", 544.224, 83.060], ["M9", 544.224, 84.060], ["M9", 544.224, 85.060], ["M9", 544.224, 86.060], ["M9", 544.224, 87.060], ["M9", 544.224, 175.060], ["M9", 544.224, 176.060], ["M9", 544.224, 177.060], ["M9", 544.224, 178.060], ["M9", 544.224, 179.060], ["M9", 544.224, 180.060], ["M9", 544.224, 181.060], ["M9", 544.224, 182.060], ["M9", 544.224, 183.060], ["M9", 544.224, 184.060], ["M9", 544.224, 185.060], ["M9", 544.224, 186.060], ["M9", 544.224, 187.060], ["M9", 544.224, 275.060], ["M9", 544.224, 276.060], ["M9", 544.224, 277.060], ["M9", 544.224, 278.060], ["M9", 544.224, 279.060], ["M9", 544.224, 280.060], ["M9", 544.224, 281.060], ["M9", 544.224, 282.060], ["M9", 544.224, 283.060], ["M9", 544.224, 284.060], ["M9", 544.224, 285.060], ["M9", 544.224, 286.060], ["M9", 594.224, 25.060], ["M9", 594.224, 26.060], ["M9", 594.224, 27.060], ["M9", 594.224, 28.060], ["M9", 594.224, 29.060], ["M9", 594.224, 30.060], ["M9", 594.224, 31.060], ["M9", 594.224, 32.060], ["M9", 594.224, 33.060], ["M9", 594.224, 34.060], ["M9", 594.224, 35.060], ["M9", 594.224, 36.060], ["M9", 594.224, 37.060], ["M9", 594.224, 125.060], ["M9", 594.224, 126.060], ["M9", 594.224, 127.060], ["M9", 594.224, 128.060], ["M9", 594.224, 129.060], ["M9", 594.224, 130.060], ["M9", 594.224, 131.060], ["M9", 594.224, 132.060], ["M9", 594.224, 133.060], ["M9", 594.224, 134.060], ["M9", 594.224, 135.060], ["M9", 594.224, 136.060], ["M9", 594.224, 137.060], ["M9", 594.224, 225.060], ["M9", 594.224, 226.060], ["M9", 594.224, 227.060], ["M9", 594.224, 228.060], ["M9", 594.224, 229.060], ["M9", 594.224, 230.060], ["M9", 594.224, 231.060], ["M9", 594.224, 232.060], ["M9", 594.224, 233.060], ["M9", 594.224, 234.060], ["M9", 594.224, 235.060], ["M9", 594.224, 236.060], ["M9", 594.224, 237.060]]

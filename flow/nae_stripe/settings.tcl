@@ -34,6 +34,7 @@ set scan_enable scan_en
 set scan_out_driver BUFx4f_ASAP7_75t_SL
 
 # PLACEMENT
+set output_buffer BUFx4f_ASAP7_75t_R     ;# stripe outputs cross the top on M7
 set setup_margin 5
 set routing_layers M2-M6
 set routing_layer_max M6

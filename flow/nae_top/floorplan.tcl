@@ -45,8 +45,10 @@ foreach inst $stripes {
 }
 
 # CLOCK HUB
-# The group clock multiplexers stand at the west end of the middle channel, beside the clk pin, so that the core
-# clock reaches them before any long wire and every group's tree starts where the channel does.
+# The clock multiplexers stand at the west end of the middle channel, beside the clk pin, so that the core clock
+# reaches them before any long wire and every group's tree starts where the channel does. The pixel clock's
+# multiplexer stands with them, so that in test mode group 0's shift clock reaches the pass-through as soon as it
+# reaches the core's own flops.
 set hub_region [odb::dbRegion_create $block clock_hub]
 $hub_region setRegionType INCLUSIVE
 odb::dbBox_create $hub_region [expr {round(($west_strip - $hub_reach) * $dbu)}] \
@@ -54,7 +56,7 @@ odb::dbBox_create $hub_region [expr {round(($west_strip - $hub_reach) * $dbu)}] 
   [expr {round(($upper_y - 1.0) * $dbu)}]
 set hub_group [odb::dbGroup_create $hub_region clock_hub]
 foreach inst [$block getInsts] {
-  if {[string match *u_group_clock_mux* [$inst getName]]} {
+  if {[string match *u_group_clock_mux* [$inst getName]] || [string match *u_pixel_clock_mux* [$inst getName]]} {
     $hub_group addInst $inst
   }
 }
@@ -75,19 +77,6 @@ foreach inst [$block getInsts] {
 }
 puts "FLOORPLAN: [llength [$passthru_group getInsts]] pass-through flops held in the middle channel over column 2"
 
-# The pixel clock's multiplexer stands beside the pix_clk pin, under the pass-through's column.
-set column2_west [expr {[lindex $column_x 2] + 2.0}]
-set pixel_region [odb::dbRegion_create $block pixel_clock]
-$pixel_region setRegionType INCLUSIVE
-odb::dbBox_create $pixel_region [expr {round(($column2_west - $hub_reach) * $dbu)}] [expr {round(($core_margin + 1.0) * $dbu)}] \
-  [expr {round(($column2_west + $hub_reach) * $dbu)}] [expr {round(($south_strip - 1.0) * $dbu)}]
-set pixel_group [odb::dbGroup_create $pixel_region pixel_clock]
-foreach inst [$block getInsts] {
-  if {[string match *u_pixel_clock_mux* [$inst getName]]} {
-    $pixel_group addInst $inst
-  }
-}
-
 # WEST PINS
 set middle_y [expr {$south_strip + $stripe_height + $middle_channel / 2}]
 set streams [port_names {query_* key_* value_*}]
@@ -99,6 +88,7 @@ place_pins_along [lrange $streams $half end] west [expr {$middle_y + 3.0}] [expr
 # NORTH AND SOUTH PINS
 # pix_in and pix_out take the same places, so the pass-through runs straight across
 # stripes 6 and 2.
+set column2_west [expr {[lindex $column_x 2] + 2.0}]
 set column2_east [expr {[lindex $column_x 2] + $stripe_width - 2.0}]
 place_pins_along [port_names {result_* status_error}] north [expr {[lindex $column_x 0] + 2.0}] \
   [expr {[lindex $column_x 1] + $stripe_width - 2.0}] $pin_layer_vertical

@@ -11,7 +11,7 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 20
 set core_margin 1.08
 set macro_halo 1.08
-set west_strip 30.24
+set west_strip 38.88                     ;# the ingress and the hold repair of 777 input ports
 set east_strip 19.872
 set north_strip 25.92
 set south_strip 15.12
@@ -46,6 +46,7 @@ set scan_enable scan_en
 set scan_out_driver BUFx4f_ASAP7_75t_SL
 
 # PLACEMENT
+set output_buffer BUFx2_ASAP7_75t_R
 set setup_margin 5
 set signal_wire_layer M6               ;# top nets are long and leave the rows for M4 to M7
 set routing_layers M2-M7
