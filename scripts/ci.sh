@@ -44,7 +44,7 @@ flow_group() {
     run flow_top make route-nae_top
 }
 
-SIGNOFF_FUNCTION=${SIGNOFF_FUNCTION:-lock,design,bench,mutants}
+SIGNOFF_FUNCTION=${SIGNOFF_FUNCTION:-lock,design,bench,mutants,coverage}
 function_group &
 function_pid=$!
 flow_group
@@ -68,6 +68,14 @@ for level in nae_stripe nae_top; do
 done
 run power_sources make check-power-sources
 record power_sources "$(cat $log/power_sources.status)"
+run cell_shares make cell-shares
+record cell_shares "$(cat $log/cell_shares.status)"
+for level in nae_stripe nae_top; do
+    run reset_$level make reset-sim-$level
+    record reset_$level "$(cat $log/reset_$level.status)"
+done
+run reset_cases make reset-sim-cases
+record reset_cases "$(cat $log/reset_cases.status)"
 run unit_tests make unit-tests
 record unit_tests "$(cat $log/unit_tests.status)"
 run floorplan_cases make check-floorplan-cases

@@ -29,7 +29,6 @@ module ir_shift_stripe_tb;
         .in_valid        (1'b0),
         .in_kind         (2'd0),
         .in_data         (128'd0),
-        .in_last         (1'b0),
         .in_query_credit (in_query_credit),
         .in_kv_credit    (in_kv_credit),
         .out_row_ready   (out_row_ready),
