@@ -2,10 +2,12 @@ Runs
 ====
 
 Each row is one run of the flow at full size. Slack is setup at the slow corner with 5%
-OCV and the SDC's uncertainties, from the placement report, with ideal clocks. Hold,
-overflow and DRC come with routing, which no run has reached yet. Area is standard
-cells with scan, from the placement report less the macros and, at the top, less the
-eight stripes. The top's area of runs p2 and p3 was not kept.
+OCV and the SDC's uncertainties; runs p1 to p6 read it from the placement report with
+ideal clocks, and the routed runs from the routing stage's report on extracted wires, with
+hold the worst of the slow and fast corners. Overflow is that of the last global route, and
+DRC the router's marker count. Area is standard cells with scan, less the macros and, at the
+top, less the eight stripes; from run r1 on it leaves out fill, decap and tap cells. The
+top's area of runs p2 and p3 was not kept.
 
 .. list-table::
    :header-rows: 1
@@ -122,6 +124,67 @@ eight stripes. The top's area of runs p2 and p3 was not kept.
      - not run
      - 4,480
      - `Kept clock cells <p6-kept-clock-cells.rst>`_
+
+   * - r1
+     - nae_stripe
+     - routed, sign-off
+     - +37.1
+     - 0.0
+     - +7.1
+     - 0
+     - 0
+     - 7,342
+     - `First routed stripe <r1-first-route.rst>`_
+   * - r2 t1
+     - nae_top
+     - routed
+     - -95.3
+     - -9,991
+     - +10.5
+     - 0
+     - 0
+     - 5,142 (at global route)
+     - `Top clock tree and boundary <r2-top-clock-and-boundary.rst>`_
+   * - r2 t3
+     - nae_top
+     - routed
+     - +10.8
+     - 0.0
+     - +7.4
+     - 0
+     - 0
+     - 4,538 (at global route)
+     - `Top clock tree and boundary <r2-top-clock-and-boundary.rst>`_
+   * - r2 t6
+     - nae_top
+     - routed, sign-off
+     - -2.1
+     - -2.1
+     - +5.5
+     - 0
+     - 0
+     - not kept
+     - `Top clock tree and boundary <r2-top-clock-and-boundary.rst>`_
+   * - r3
+     - nae_stripe
+     - routed, sign-off
+     - +12.4
+     - 0.0
+     - +10.3
+     - 0
+     - 0
+     - 7,206
+     - `RTL freeze <r3-rtl-freeze.rst>`_
+   * - r3
+     - nae_top
+     - routed
+     - +0.7
+     - 0.0
+     - +4.7
+     - 0
+     - 0
+     - 4,509
+     - `RTL freeze <r3-rtl-freeze.rst>`_
 
 Synthesis counts are in `Sizing <sizing.rst>`_, and excerpts of the partial sign-off runs
 in `Sign-off excerpts <signoff-excerpts.rst>`_.
