@@ -95,6 +95,7 @@ include tools/metrics.mk
 include flow/checks.mk
 include tools/reset.mk
 include tools/ir.mk
+include tools/scan.mk
 
 ifeq ($(wildcard flow/flow.mk),)
 PHYSICAL_STAGES := floorplan pdn scan place cts route final

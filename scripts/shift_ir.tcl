@@ -89,7 +89,8 @@ proc vcd_header {file_name} {
   while {$first eq "" && [gets $file line] >= 0} {
     regexp {^#(\d+)} $line all first
   }
-  seek $file [expr {max(0, [file size $file_name] - 65536)}]
+  # A dump may end with a block of unknown values for every net after its last time step.
+  seek $file [expr {max(0, [file size $file_name] - 16000000)}]
   set last ""
   foreach line [split [read $file] "\n"] {
     regexp {^#(\d+)} $line all last
