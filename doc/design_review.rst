@@ -54,14 +54,16 @@ First round
      - High
      - A 1 GHz reference on ``scan_clk`` and a divide-by-four Johnson counter give four
        250 MHz shift clocks one reference period apart at every corner.
-     - The group spacing script at SS, TT and FF on the routed top (not built yet)
+     - ``make group-spacing`` at SS, TT and FF on the routed top: groups 0 to 2 pass,
+       group 3 arrives up to 195 ps late at SS and TT (open)
    * - Switching the stagger off for capture clocks groups 2 and 3 once too often, since a
        capture pulse still inside the delay line meets a multiplexer that switches when
        ``scan_en`` rises.
      - High
      - No clock is switched at ``scan_en``. Capture uses the staggered clocks and pulses
        the groups in order, and the reference stops after whole multiples of four pulses.
-     - Shift simulation of every chain through shift, capture and shift (not built yet)
+     - ``make scan-sim-<level>``: every chain through shift, capture and shift, with each
+       group clocked once in order in capture
    * - M6 and M8 are both horizontal, so a top grid of M8 and M9 alone meets the M6 straps
        of one stripe row and misses the mirrored row.
      - Medium
@@ -112,8 +114,8 @@ Second round
      - The counter is reset synchronously to 00 on every reference pulse while
        ``test_mode`` is 0. The tester gives at least two pulses in that state and stops the
        reference before raising ``test_mode``.
-     - Shift simulation that starts the counter from each of its four states (not built
-       yet)
+     - ``make scan-sim-nae_top`` from each of the four start states, and a bad case that
+       skips the reset pulses and must fail
    * - Keys and values cannot be realigned after an abort or a core reset. A key beat of the
        old frame that is already offered cannot be withdrawn, so it would be taken as row 0
        of the new frame and every later key displaced.

@@ -1,44 +1,59 @@
 Sign-off excerpts
 =================
 
-Short excerpts of the partial sign-off runs of this pass. No whole sign-off run has been
-made yet, so every verdict is PARTIAL. The top's function checks are from ``make ci`` on a fresh
-clone of commit ``1101f25``, the stripe's from a run on the sources of commit ``4cb211b``,
-and the early checks from the placed designs of runs p6 (top) and p2 (stripe).
+Short excerpts of the whole sign-off runs of run r3, on the layouts that commit ``8ce911e``
+builds: ``nae_stripe-r3`` and ``nae_top-t2``, both with ``--record``. Notes are left out
+except where they qualify a result.
 
-Top, function checks (bench of commit ``8f63c6f``, unchanged since)::
+Stripe, ``nae_stripe-r3`` (35 minutes on 8 cores)::
 
-    PASS  lock         2 of 2 items passed, 0 s
-    PASS  design       14 of 14 items passed, 10 s
-    PASS  bench        15 of 15 items passed, 53 s
-    PASS  mutants      2 of 2 items passed, 1118 s
-    figures: bench_cycles_per_16px=202 bench_steady_start_ns=12747 bench_steady_end_ns=23705 bench_cycles=45426
-    SIGNOFF PARTIAL nae_top (not signed off): 4 passed; not run: coverage, gatesim, ...
+    PASS  placement    4 of 4 items passed, 43 s
+    PASS  grid         7 of 7 items passed, 53 s
+    PASS  structure    6 of 6 items passed, 64 s
+    PASS  equiv        6 of 6 items passed, 168 s
+            note: compared only with scan_en = 0
+    PASS  lvs          7 of 7 items passed, 219 s
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+    PASS  crossings    4 of 4 items passed, 300 s
+    PASS  electrical   19 of 19 items passed, 504 s
+    PASS  slack        54 of 54 items passed, 508 s
+    PASS  rtl          7 of 7 items passed, 800 s
+    PASS  coverage     3 of 3 items passed, 1536 s
+    PASS  routing      6 of 6 items passed, 1586 s
+    PASS  bench        13 of 13 items passed, 1606 s
+    PASS  power        3 of 3 items passed, 1652 s
+            note: the power of fakeram_256x64 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+    PASS  clocks       15 of 15 items passed, 1723 s
+    PASS  sdc          29 of 29 items passed, 1724 s
+    PASS  drc          3 of 3 items passed, 1743 s
+    PASS  ir           2 of 2 items passed, 1746 s
+            note: static, with ideal supplies: VDD over its 29 pin shapes on M6; VSS over its 30 pin shapes on M6
+    PASS  gatesim      20 of 20 items passed, 1901 s
+    PASS  mutants      2 of 2 items passed, 2082 s
+    figures: ... synth_cells=40750 die_area_um2=17804 core_area_um2=17232 cell_area_um2=7205.9 power_mw=59.568
+             period_ns=0.6779 setup_slack_ns=0.011997 hold_slack_ns=0.010133 timed_endpoints=57083
+    SIGNOFF PASS nae_stripe: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-Stripe, function checks, tested through the top's bench as ``u_stripe0`` to
-``u_stripe7`` (bench of commit ``4cb211b``)::
+Top, ``nae_top-t2``::
 
-    PASS  lock         2 of 2 items passed, 0 s
-    PASS  design       14 of 14 items passed, 22 s
-    PASS  bench        13 of 13 items passed, 81 s
-    PASS  mutants      2 of 2 items passed, 364 s
-    SIGNOFF PARTIAL nae_stripe (not signed off): 4 passed; not run: coverage, gatesim, ...
-
-Top, early checks on the placed DEF of run p6::
-
-    PASS  lock         2 of 2 items passed, 0 s
-    PASS  placement    2 of 2 items passed, 13 s
-    PASS  constrained  26 of 26 items passed, 221 s
-            note: timed by set_max_delay alone, with no port budget: pix_rst_n, rst_n
-    PASS  exceptions   3 of 3 items passed, 221 s
-    PASS  sdc          31 of 31 items passed, 226 s
-    figures: timed_endpoints=37828 exceptions=18 excepted_endpoints=12 max_delays_ns=1.5112
-
-Stripe, early checks on the placed DEF of run p2 (both levels pass them again in every CI run)::
-
-    PASS  lock         2 of 2 items passed, 0 s
-    PASS  placement    2 of 2 items passed, 10 s
-    PASS  exceptions   3 of 3 items passed, 349 s
-    PASS  constrained  26 of 26 items passed, 350 s
-    PASS  sdc          29 of 29 items passed, 350 s
-    figures: timed_endpoints=56941 exceptions=6 excepted_endpoints=0
+    PASS  structure    6 of 6 items passed, 80 s
+    PASS  equiv        6 of 6 items passed, 238 s
+    PASS  crossings    8 of 8 items passed, 267 s
+    PASS  grid         7 of 7 items passed, 382 s
+    PASS  bench        15 of 15 items passed, 504 s
+    PASS  coverage     3 of 3 items passed, 629 s
+    FAIL  electrical   10 of 19 items passed, 651 s
+            fail slew/func/SS: 74 pins over; worst u_clock_hub.u_pixel_clock_mux.u_select_inv/A 2.282 ns (at most 0.32)
+    FAIL  slack        53 of 54 items passed, 658 s
+            fail setup/func/SS: -0.018415 ns (at least 0), u_stripe2/out_data[17] to
+                 u_egress.u_egress_stage2.data_reg[17]$_DFF_P_/D; 28 of 12300 endpoints miss, by 0.06875 ns in all
+            note: timed by the project's Liberty views as given, not flat: nae_stripe
+    PASS  power        5 of 5 items passed, 722 s
+    PASS  lvs          7 of 7 items passed, 1023 s
+    FAIL  ir           0 of 2 items passed, 1204 s
+            fail drop/VDD: 8.0123 % (at most 1.6), 56.1 mV at u_stripe6 (405.648, 79.84)
+            fail drop/VSS: 6.9617 % (at most 1.6), 48.7 mV at u_stripe5 (256.608, 79.84)
+    PASS  routing      6 of 6 items passed, 1204 s
+    PASS  gatesim      20 of 20 items passed, 1207 s
+    PASS  clocks       18 of 18 items passed, 2613 s
+    PASS  sdc          31 of 31 items passed, 2621 s
