@@ -53,7 +53,7 @@ build/%/views.inputs: FORCE
   build/%/6_cts.odb build/%/7_groute.odb build/%/8_route.odb build/%/8_final.def build/%/8_final.spef \
   build/%/8_final.gds build/%/8_final.png build/%/2_floorplan.inputs build/%/3_pdn.inputs build/%/4_scan.inputs \
   build/%/5_place.inputs build/%/6_cts.inputs build/%/7_groute.inputs build/%/8_route.inputs build/%/gds.inputs \
-  build/%/netlist.inputs build/%/views.done
+  build/%/netlist.inputs build/%/views.done build/%/views.inputs build/%/views.sdc
 
 build/%/2_floorplan.odb: build/%/1_synth.v build/%/2_floorplan.inputs
 	$(call run_stage,2_floorplan)

@@ -5,6 +5,10 @@ Run r3 is the first pass in which both levels went from the frozen RTL to GDS wi
 as committed at RTL freeze, and the whole sign-off ran on each: ``nae_stripe-r3`` and
 ``nae_top-t2`` (``--record``, figures in ``runs/signoff.csv``).
 
+The RTL is frozen at commit ``affe123``, with the outline below: a stripe of 137.376 x
+129.600 um whose routed standard cells take 7,205.9 um2, and an engine of 643.248 x
+312.120 um. An RTL change after it needs a reason from a report, a review or a failing test.
+
 The stripe
 ----------
 
