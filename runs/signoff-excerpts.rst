@@ -57,3 +57,13 @@ Top, ``nae_top-t2``::
     PASS  gatesim      20 of 20 items passed, 1207 s
     PASS  clocks       18 of 18 items passed, 2613 s
     PASS  sdc          31 of 31 items passed, 2621 s
+    PASS  mutants      2 of 2 items passed, 3457 s
+    FAIL  drc          3 of 4 items passed, 5077 s
+            fail rule/M4.W.3: 5984 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+                 at (600.51, 268.44) in nae_top ... and 5981 more; stock blocks have none
+            note: the deck ran on 416 of the die's 2080 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    figures: ... synth_cells=16198 die_area_um2=2.0077e+05 cell_area_um2=4508.7 power_mw=501 period_ns=0.6779
+             setup_slack_ns=-0.018415 hold_slack_ns=0.001512 timed_endpoints=38814
+    SIGNOFF FAIL nae_top (not signed off): 25 passed; failed: ir, drc, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
