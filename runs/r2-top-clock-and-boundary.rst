@@ -53,3 +53,23 @@ no repair had buffered after the multiplexers moved; and the port capacitance of
 outputs. The fixes were an RTL change (stripe results are zero while not valid, and the egress
 merges them by OR), a virtual clock for the scan ports of groups 1 to 3, ``repair_design
 -case_ports`` behind the tree and in routed repair, and a BUFx4f on each stripe output.
+
+Trials after the first top sign-off, none of which was kept except where said:
+
+- t9: ``repair_design -case_ports`` at global route put 7,020 buffers into 5,717 nets, and the
+  second global route overflowed by 420 tracks at the east end of the middle channel over
+  column 2. The call now stands at the tree stage alone.
+- t10: with the west strip at 30.24 um, hold repair at global route left 46.4 ps unrepaired on
+  the stream inputs, reporting the rows beside the ingress packed. The strip grew to 38.88 um,
+  which is the layout of run r3 (kept).
+- t12 and t13: delay cells on the shift input of each group's multiplexer, sized at the tree
+  stage (t12) or at global route (t13) from the difference between functional and shift
+  arrival there. Each group got one cell or none, which cannot make up group 3's 117 ps, and
+  the top's setup then read -31.2 ps after routed repair (t12) and -99.6 ps at global route
+  (t13), on stripe 2 into egress stage 2.
+- t15: a BUFx4f in front of the ten multiplexer selects on ``test_mode``, for the slew miss.
+  Setup read -160.5 ps at global route on the same stripe 2 paths, and the trial was stopped
+  there, so its effect on routed setup is not known.
+
+Since placement is redrawn in every trial, these figures mix the change with the variation
+between draws, which reached tens of ps on the stripe 2 paths between otherwise equal runs.

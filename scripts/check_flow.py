@@ -17,6 +17,15 @@ def pending_keys(path):
     return keys
 
 
+def judge_slack(args, pending, failures, kind, slack):
+    key = f"{args.level}_{args.stage}_{kind}"
+    print(f"{args.level} {args.stage}: worst {kind} slack {slack:.1f} ps")
+    if slack < 0 and key not in pending:
+        failures.append(f"worst {kind} slack {slack:.1f} ps is negative and not pending")
+    if slack >= 0 and key in pending:
+        failures.append(f"{key} is pending but {kind} is met")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
@@ -63,13 +72,7 @@ def main():
     if not match:
         print(f"{args.level} {args.stage}: no worst slack in {summary}")
         return 1
-    wns = float(match[1])
-    key = f"{args.level}_{args.stage}_setup"
-    print(f"{args.level} {args.stage}: worst setup slack {wns:.1f} ps")
-    if wns < 0 and key not in pending:
-        failures.append(f"worst setup slack {wns:.1f} ps is negative and not pending")
-    if wns >= 0 and key in pending:
-        failures.append(f"{key} is pending but setup is met")
+    judge_slack(args, pending, failures, "setup", float(match[1]))
 
     # HOLD, AND THE ROUTED DESIGN
     # Hold and the routing counts are judged from the clock tree on, where the reports give them.
@@ -78,13 +81,7 @@ def main():
         if not match:
             print(f"{args.level} {args.stage}: no worst hold slack in {summary}")
             return 1
-        hold = float(match[1])
-        key = f"{args.level}_{args.stage}_hold"
-        print(f"{args.level} {args.stage}: worst hold slack {hold:.1f} ps")
-        if hold < 0 and key not in pending:
-            failures.append(f"worst hold slack {hold:.1f} ps is negative and not pending")
-        if hold >= 0 and key in pending:
-            failures.append(f"{key} is pending but hold is met")
+        judge_slack(args, pending, failures, "hold", float(match[1]))
     if args.stage.startswith("8"):
         route = reports / f"{args.stage}.route.rpt"
         counts = dict(re.findall(r"^(\w+) (\d+)$", route.read_text(), re.M)) if route.exists() else {}
