@@ -78,3 +78,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_cycles_per_16px"
 max = 205
+
+[[goal]]
+figure = "die_area_um2"
+max = 200771
