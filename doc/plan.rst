@@ -324,13 +324,15 @@ next state ``a = not b`` and ``b = a``) turns it into four 250 MHz clocks, ``a``
 independent of cell delay and duty cycle. Group ``g`` takes its own clock in shift and in
 capture, so no clock is switched when ``scan_en`` changes, and a capture cycle pulses the
 groups in the order 0 to 3. ``test_mode`` selects between the core clock and the group
-clocks and changes only with both stopped.
+clocks, and changes only with the core clock and the reference stopped, in the sequence of
+Test entry and exit below.
 
 The counter is off the scan chains, so it has a defined start. It is reset synchronously
 to 00 on every reference pulse while ``test_mode`` is 0. The tester must give at least two
 ``scan_clk`` pulses with ``test_mode`` at 0, stop the reference, and only then raise
 ``test_mode``. In test mode it starts and stops the reference only after whole multiples
-of four pulses, so the counter is always back at 00 when ``scan_en`` changes.
+of four pulses, so the counter is always back at 00 when ``scan_en`` changes and when
+``test_mode`` falls.
 
 The group clocks are generated clocks of one source, so the timer pairs each launch with
 the next edge of the capturing group. A functional path from group 0 into group 3 has
@@ -349,6 +351,71 @@ after the first global placement. Clock gates sit in a wrapper around the ASAP7 
 with ``scan_en`` on its test enable, and the synchronized reset opens every clock gate so
 that no flop misses it. In test mode the macros are disabled and their read data is forced
 to zero before the read registers, so capture sees no unknown value.
+
+Test entry and exit
+~~~~~~~~~~~~~~~~~~~
+
+Each clock multiplexer of the clock hub is an AND-OR gate, with the core (or pixel) clock
+gated by the inverted select and the group's shift clock gated by the select. As the
+select changes, the output rises if the clock it leaves is low and the one it takes is
+high. If both are high as the select falls, the core clock's term turns on one inverter
+delay after the shift clock's turns off, which can leave a short low pulse. Two of the
+four shift clocks are high in every state of the counter (groups 2 and 3 in the start
+state), so the core clock cannot rest at one level for both moves. We stop it high as
+``test_mode`` rises and low as it falls:
+
+- As ``test_mode`` rises, a group whose shift clock is low sees one falling edge, and a
+  group whose shift clock is high stays high, since the shift clock's term turns on before
+  the core clock's turns off. This holds in every counter state.
+- As ``test_mode`` falls, a group whose shift clock is high sees one falling edge, and the
+  others stay low, in every counter state.
+
+No flop therefore takes an edge at entry or exit, and the first shift unloads the
+functional state as it was when the core clock stopped. The pixel multiplexer takes group
+0's shift clock, which is low in the start state, so ``pix_clk`` may stop at either level
+for entry and must stop low for exit. The steps are:
+
+==== ======================= ============== ============= ========= ======= ================
+Step ``clk`` and ``pix_clk`` ``scan_clk``   ``rst_n``,    test_mode scan_en Holds at least
+                                            ``pix_rst_n``
+==== ======================= ============== ============= ========= ======= ================
+1    running                 two pulses,    any           0         0       two pulses
+                             then stopped
+2    stopped, ``clk`` high   stopped        any           0         0       10 ns
+3    as in step 2            stopped        low           rises     0       10 ns
+4    free                    stopped        low           1         rises   10 ns
+test free                    groups of four low           1         pattern two shift cycles
+                             pulses
+5    stopped low             stopped        low           1         falls   10 ns
+6    stopped low             stopped        low           falls     0       10 ns
+7    running                 free           low, then     0         0       8 ``clk`` and 4
+                                            high                            ``pix_clk``
+                                                                            cycles low
+==== ======================= ============== ============= ========= ======= ================
+
+Steps 1 to 4 are the entry and steps 5 to 7 the exit. A clock marked free may run or rest at
+any level, because no register sees the core or pixel clock while ``test_mode`` is 1. The
+10 ns between steps lets ``test_mode``, ``scan_en`` and the stopped clocks settle across
+the engine, since none of these moves is timed.
+
+``rst_n`` and ``pix_rst_n`` may fall at any time from step 2 on, but must be low for at
+least two shift cycles (eight reference pulses) before step 5. The synchronized resets are
+held inactive in test mode, yet both synchronizers, which take group 0's shift clock there,
+then hold the reset when ``test_mode`` falls, so the first edge of each clock after the exit
+already resets the engine. Without that, the first two edges would run the engine from the
+scan state. The reset is then held as the Resets section requires, and the nine-cycle reset
+tail follows its release. ``scan_en`` must be low before step 7, or the flops would take
+their scan inputs in place of the reset.
+
+``make test-entry`` runs steps 1 to 7 on the clock hub and the test control from each of
+the four counter states at power-up, with ``pix_clk`` stopped high and low for entry, and
+fails on any rise of a multiplexer output in entry or exit, any phase shorter than 0.3 ns,
+a group clock that rises off its reference pulse in test mode, or a clock edge after the
+exit without its reset. ``make test-entry-cases`` breaks one rule at a time (core clock
+stopped low for entry or high for exit, pixel clock high for exit, reference running as
+``test_mode`` rises, resets lowered only at the exit, no generator start pulses), and each
+run must fail. The scan shift simulation follows the same sequence and counts the flops
+clocked in entry and exit, which must be none.
 
 Memory test
 ~~~~~~~~~~~
