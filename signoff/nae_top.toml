@@ -44,7 +44,7 @@ reason = "outside resets, each synchronized by two flops in its own domain"
 [[crossing]]
 scheme = "static"
 from = ["test_mode"]
-reason = "test mode changes only with every clock stopped"
+reason = "test_mode changes only with clk, pix_clk and scan_clk stopped, for at least 10 ns on each side, as the section Test entry and exit of the Cabochon-NAE plan sets out. It rises after two or more scan_clk pulses at 0 have put the shift clock generator in its start state, with clk stopped high and pix_clk stopped at either level, so every clock multiplexer output stays high or falls. It falls with the reference stopped after a multiple of four pulses, scan_en at 0, clk and pix_clk stopped low, and rst_n and pix_rst_n held low from entry, so every output stays low or falls and the first edge after exit finds the engine in reset. No flop takes an edge as test_mode changes, which make test-entry checks at the clock hub from every generator state and the scan shift simulation checks on the routed netlists"
 
 [[crossing]]
 scheme = "other"
