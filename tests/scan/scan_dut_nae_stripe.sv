@@ -3,6 +3,8 @@
 module scan_dut (
     input  wire        scan_clk,
     input  wire        stripe_clk,
+    input  wire        func_clk,
+    input  wire        reset_n,
     input  wire        scan_en,
     input  wire        test_mode,
     input  wire [15:0] scan_in,
@@ -25,8 +27,12 @@ module scan_dut (
         out_take = $urandom;
     end
 
+    // The top's group 0 multiplexer: the bench's shift clock in test mode, the stopped core clock
+    // outside it. The stripe's own reset comes from the top and stays inactive here.
+    wire group_clk = test_mode ? stripe_clk : func_clk;
+
     nae_stripe u_design (
-        .clk             (stripe_clk),
+        .clk             (group_clk),
         .rst             (1'b0),
         .stripe_id       (stripe_id),
         .in_valid        (in_valid),

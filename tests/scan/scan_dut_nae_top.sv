@@ -3,6 +3,8 @@
 module scan_dut (
     input  wire         scan_clk,
     input  wire         stripe_clk,
+    input  wire         func_clk,
+    input  wire         reset_n,
     input  wire         scan_en,
     input  wire         test_mode,
     input  wire [143:0] scan_in,
@@ -10,8 +12,8 @@ module scan_dut (
 );
 
     // FUNCTIONAL INPUTS
-    // The core and pixel clocks stay low, and the data pins hold values drawn once, so that
-    // capture sees known data from the pins.
+    // The core and pixel clocks are stopped, high for test entry and low for exit, and the data
+    // pins hold values drawn once, so that capture sees known data from the pins.
     logic [255:0] query_tdata;
     logic [255:0] key_tdata;
     logic [255:0] value_tdata;
@@ -30,8 +32,8 @@ module scan_dut (
     end
 
     nae_top u_design (
-        .clk           (1'b0),
-        .rst_n         (1'b1),
+        .clk           (func_clk),
+        .rst_n         (reset_n),
         .status_error  (),
         .query_tdata   (query_tdata),
         .query_tvalid  (controls[0]),
@@ -53,8 +55,8 @@ module scan_dut (
         .result_tready (1'b1),
         .result_tlast  (),
         .result_tuser  (),
-        .pix_clk       (1'b0),
-        .pix_rst_n     (1'b1),
+        .pix_clk       (func_clk),
+        .pix_rst_n     (reset_n),
         .pix_in        (pix_in),
         .pix_out       (),
         .scan_clk      (scan_clk),

@@ -7,13 +7,16 @@ module scan_tb;
     localparam int EXTRA_CYCLES = 16;      // pattern bits seen at the longest chain's output in the first shift
     localparam int WINDOW_CYCLES = 64;     // steady alternating window for shift power
     localparam int RESET_PULSES = 2;
+    localparam realtime STEP_TIME = 10.0;  // each step of test entry and exit holds this long
     localparam int WATCHED_CYCLES = 4;     // shift cycles at the start of each shift whose clock edges are checked
 
-    typedef enum {IDLE, ENTRY, SHIFT, CAPTURE} phase_t;
+    typedef enum {IDLE, ENTRY, SHIFT, CAPTURE, EXIT} phase_t;
 
     // DESIGN
     logic              scan_clk = 1'b0;
     logic              stripe_clk = 1'b0;    // the stripe alone takes group 0's clock from the bench
+    logic              func_clk = 1'b1;      // core and pixel clocks, stopped high for entry
+    logic              reset_n = 1'b1;       // rst_n and pix_rst_n
     logic              scan_en = 1'b0;
     logic              test_mode = 1'b0;
     logic [CHAINS-1:0] scan_in = '0;
@@ -22,6 +25,8 @@ module scan_tb;
     scan_dut dut (
         .scan_clk   (scan_clk),
         .stripe_clk (stripe_clk),
+        .func_clk   (func_clk),
+        .reset_n    (reset_n),
         .scan_en    (scan_en),
         .test_mode  (test_mode),
         .scan_in    (scan_in),
@@ -159,6 +164,7 @@ module scan_tb;
     int     gate_slot [];
     logic   gate_open [];
     int     entry_edges [4] = '{0, 0, 0, 0};
+    int     exit_edges [4] = '{0, 0, 0, 0};
 
     function automatic void flop_clocked(input int flop, input logic d, input logic se);
         if (phase == SHIFT) begin
@@ -167,6 +173,8 @@ module scan_tb;
                 slot_errors[flop]++;
         end else if (phase == ENTRY) begin
             entry_edges[flop_group[flop]]++;
+        end else if (phase == EXIT) begin
+            exit_edges[flop_group[flop]]++;
         end else if (phase == CAPTURE) begin
             capture_edges[flop]++;
             capture_slot[flop] = slot;
@@ -398,6 +406,48 @@ module scan_tb;
         phase = IDLE;
     endtask
 
+    // TEST ENTRY AND EXIT
+    // The sequence of the plan's test entry and exit. The core and pixel clocks are stopped high
+    // as test_mode rises and low as it falls, so no flop may take an edge in either window.
+    task automatic check_quiet(input string name, inout int edges [4]);
+        for (int g = 0; g < 4; g++) begin
+            if (edges[g] != 0) begin
+                $error("%s: %0d flops of group %0d took an edge", name, edges[g], g);
+                clock_errors += edges[g];
+            end
+        end
+    endtask
+
+    task automatic test_entry();
+        phase = ENTRY;
+        watching = 1'b1;
+        #(STEP_TIME);
+        reset_n = 1'b0;
+        test_mode = 1'b1;
+        #(STEP_TIME);
+        scan_en = 1'b1;
+        #(STEP_TIME);
+        watching = 1'b0;
+        phase = IDLE;
+        check_quiet("test entry", entry_edges);
+    endtask
+
+    task automatic test_exit();
+        if (test_pulses % 4 != 0)
+            $fatal(1, "the reference stops %0d pulses into a group of four", test_pulses % 4);
+        phase = EXIT;
+        watching = 1'b1;
+        #(STEP_TIME);
+        scan_en = 1'b0;
+        func_clk = 1'b0;
+        #(STEP_TIME);
+        test_mode = 1'b0;
+        #(STEP_TIME);
+        watching = 1'b0;
+        phase = IDLE;
+        check_quiet("test exit", exit_edges);
+    endtask
+
     // RUN
     string table_path;
     int    seed = 1;
@@ -410,6 +460,9 @@ module scan_tb;
             $fatal(1, "no +table=FILE");
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("start_state=%d", start_state));
+        // A bad case stops the core clock low for entry.
+        if ($test$plusargs("core_low_at_entry"))
+            func_clk = 1'b0;
         if (!$value$plusargs("vcd=%s", vcd_path))
             vcd_path = "";
         read_table(table_path);
@@ -434,8 +487,8 @@ module scan_tb;
                 first_pattern[c][k] = $urandom_range(1);
         end
 
-        // Test entry: reference pulses with test_mode low reset the shift clock generator, the
-        // reference stops, and only then does test_mode rise.
+        // Reference pulses with test_mode low reset the shift clock generator, and the reference
+        // stops before test_mode rises.
         if (start_state >= 0) begin
             dut.set_start_state(start_state);
             start_name = $sformatf(", generator started at ab=%s%s", start_state == 1 || start_state == 2 ? "1" : "0",
@@ -447,20 +500,14 @@ module scan_tb;
             for (int pulse = 0; pulse < RESET_PULSES; pulse++)
                 reference_pulse(pulse);
         end
-        // Edges that reach the flops as test_mode rises are counted by group and reported.
-        #2;
-        phase = ENTRY;
-        watching = 1'b1;
-        test_mode = 1'b1;
-        #2;
-        watching = 1'b0;
-        phase = IDLE;
-        set_scan_enable(1'b1);
+        test_entry();
 
         first_shift();
         check_load();
         capture();
         second_shift();
+
+        test_exit();
 
         total = shift_lost + load_lost + capture_lost + unload_lost;
         $display("SCAN %s: %0d chains, %0d flops, longest %0d, %0d bits lost (shift, capture, shift)%s", level, CHAINS,
@@ -468,8 +515,9 @@ module scan_tb;
         $display("SCAN %s: shift %0d of %0d bits, load %0d of %0d flops, capture %0d of %0d flops (%0d changed, %0d held by closed clock gates), shift again %0d of %0d bits, %0d clock faults",
                  level, shift_lost, shift_checked, load_lost, flop_count, capture_lost, flop_count, capture_changed, gated_held,
                  unload_lost, unload_checked, clock_errors);
-        $display("SCAN %s: flops clocked as test_mode rises, by group: %0d %0d %0d %0d", level, entry_edges[0],
-                 entry_edges[1], entry_edges[2], entry_edges[3]);
+        $display("SCAN %s: flops clocked in test entry, by group: %0d %0d %0d %0d, and in test exit: %0d %0d %0d %0d", level,
+                 entry_edges[0], entry_edges[1], entry_edges[2], entry_edges[3], exit_edges[0], exit_edges[1],
+                 exit_edges[2], exit_edges[3]);
         if (vcd_path != "")
             $display("SCAN %s: shift window of %0d cycles from %0.3f ns to %0.3f ns in %s", level, WINDOW_CYCLES,
                      window_start, window_end, vcd_path);
