@@ -48,6 +48,15 @@ define scan_must_fail
 	@grep -q "^SCAN $2: .* [1-9][0-9]* bits lost" $1.log || { echo "$1: no bits lost"; exit 1; }
 endef
 
+# A broken test entry loses no bits, since the load follows, so its bad case must instead end with
+# clock faults from flops clocked in test entry, and exit non-zero.
+define scan_must_fault_entry
+	@grep -h "^SCAN.*clock faults\|^SCAN.*in test entry" $1.log || { tail -20 $1.log; echo "$1: the run did not finish"; exit 1; }
+	@test "$$(cat $1.status)" -ne 0 || { echo "$1: a bad case passed"; exit 1; }
+	@grep -q "^SCAN $2: .* [1-9][0-9]* clock faults" $1.log && grep -q "test entry: [1-9][0-9]* flops of group" $1.log \
+	    || { echo "$1: no flop clocked in test entry"; exit 1; }
+endef
+
 # CELL MODELS
 # The kit's scan flop, flop, clock gate and clock mux cells must behave as the bench expects.
 scan-cells:
@@ -105,8 +114,8 @@ scan-sim-nae_top: scan-cells $(SCAN_TOP_PREREQUISITE)
 # Bad netlists come from the stripe's netlist and the top's, written by scripts/scan_cases.py into
 # the build folder. The chain trace must find the broken chains, and the bench, given the good
 # netlist's table and probes, must lose bits on each. The top runs once from a generator state one
-# step ahead without the reset pulses, and the cell check runs once on a clock gate whose latch
-# opens in the wrong phase.
+# step ahead without the reset pulses and once with the core clock stopped low for test entry, and
+# the cell check runs once on a clock gate whose latch opens in the wrong phase.
 SCAN_CASES_DIR := $(SCAN_DIR)/cases
 SCAN_STRIPE_CASES := si_swap chain_cut scan_enable_stuck
 
@@ -141,10 +150,12 @@ scan-sim-cases: scan-sim-nae_stripe $(SCAN_TOP_PREREQUISITE)
 	    $(call scan_sim,nae_stripe,$(SCAN_CASES_DIR),chain_cut,chain_cut.sim.v,$(SCAN_DIR)/nae_stripe,); wait
 	{ $(call scan_sim,nae_stripe,$(SCAN_CASES_DIR),scan_enable_stuck,scan_enable_stuck.sim.v,$(SCAN_DIR)/nae_stripe,); } & \
 	    $(call scan_sim,nae_top,$(SCAN_CASES_DIR),unreset_state1,top/netlist.v top/stripe_netlist.v,$(SCAN_CASES_DIR)/top,+start_state=1 +skip_reset); wait
+	$(call scan_sim,nae_top,$(SCAN_CASES_DIR),core_low_at_entry,top/netlist.v top/stripe_netlist.v,$(SCAN_CASES_DIR)/top,+start_state=0 +core_low_at_entry)
 	$(call scan_must_fail,$(SCAN_CASES_DIR)/si_swap,nae_stripe)
 	$(call scan_must_fail,$(SCAN_CASES_DIR)/chain_cut,nae_stripe)
 	$(call scan_must_fail,$(SCAN_CASES_DIR)/scan_enable_stuck,nae_stripe)
 	$(call scan_must_fail,$(SCAN_CASES_DIR)/unreset_state1,nae_top)
+	$(call scan_must_fault_entry,$(SCAN_CASES_DIR)/core_low_at_entry,nae_top)
 	sed 's/not (int_fwire_clk, delayed_CLK);/buf (int_fwire_clk, delayed_CLK);/' \
 	    $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v > $(SCAN_CASES_DIR)/open_high_gate_models.v
 	@! cmp -s $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(SCAN_CASES_DIR)/open_high_gate_models.v \
