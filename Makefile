@@ -96,6 +96,7 @@ include flow/checks.mk
 include tools/reset.mk
 include tools/ir.mk
 include tools/scan.mk
+include tools/test_entry.mk
 
 ifeq ($(wildcard flow/flow.mk),)
 PHYSICAL_STAGES := floorplan pdn scan place cts route final

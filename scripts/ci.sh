@@ -78,6 +78,10 @@ run reset_cases make reset-sim-cases
 record reset_cases "$(cat $log/reset_cases.status)"
 run unit_tests make unit-tests
 record unit_tests "$(cat $log/unit_tests.status)"
+run test_entry make test-entry
+record test_entry "$(cat $log/test_entry.status)"
+run test_entry_cases make test-entry-cases
+record test_entry_cases "$(cat $log/test_entry_cases.status)"
 run floorplan_cases make check-floorplan-cases
 record floorplan_cases "$(cat $log/floorplan_cases.status)"
 
