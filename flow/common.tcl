@@ -63,6 +63,17 @@ if {[llength $corners] == 1} {
   }
 }
 
+# SUPPLY RESISTANCE
+# Ohms per square of each metal and per cut of each via, from the kit's extraction rules, for the drop analyses.
+# M8 and M9 are as thin as M7.
+set supply_sheet_ohms {M1 1.268 M2 0.832 M3 0.654 M4 0.487 M5 0.463 M6 0.38 M7 0.401 M8 0.401 M9 0.401
+  V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}
+proc set_supply_resistance {ohms} {
+  foreach {layer value} $ohms {
+    [[ord::get_db_tech] findLayer $layer] setResistance $value
+  }
+}
+
 # CONSTRAINTS AND WIRES
 set sdc_func constraints/$level.func.sdc
 if {[info exists ::env(SDC_FUNC)]} {

@@ -27,9 +27,8 @@ set ::clock_tree_built 1
 read_sdc constraints/$level.shift.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-# The platform gives M8 and M9 no resistance, which stops the drop analysis.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+# The platform gives M8 and M9 no resistance, which stops the drop analysis, and its other layers too little.
+set_supply_resistance $supply_sheet_ohms
 if {$spef ne ""} {
   read_spef $spef
 } else {

@@ -7,7 +7,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TOP GRID
 # M5 and M6 stop at the stripes, whose own straps lie there. M7 runs over the whole
 # outline and lands on the stripes' M6 pins, since M8 alone would miss the mirrored row.
-define_pdn_grid -name top -voltage_domains CORE
+define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M5 -width $m5_strap_width \
@@ -17,15 +17,11 @@ add_pdn_stripe -grid top -layer M6 -width $m6_strap_width \
 add_pdn_stripe -grid top -layer M7 -width $m7_strap_width \
   -spacing [expr {$m7_strap_pitch / 2 - $m7_strap_width}] -pitch $m7_strap_pitch -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width $upper_strap_width \
-  -spacing $upper_strap_width -pitch $upper_strap_pitch -offset [expr {$upper_strap_pitch / 2 - 1.5 * $upper_strap_width}]
-# The M9 pairs are placed so that one of them lies under the centred bump array's first column, which
-# leaves equal margins to the east and west edges.
-set die_width [expr {[[[ord::get_db_block] getDieArea] xMax] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-set bump_columns [expr {int(floor($die_width / $bump_pitch))}]
-set bump_start [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]
-set m9_offset [expr {fmod($bump_start - $core_margin - 1.5 * $upper_strap_width + 100 * $upper_strap_pitch, $upper_strap_pitch)}]
+  -spacing [expr {$upper_strap_pitch / 2 - $upper_strap_width}] -pitch $upper_strap_pitch -offset 1.0
+# The M9 straps are the engine's supply pins. Every bump pad covers at least two straps of its net.
 add_pdn_stripe -grid top -layer M9 -width $upper_strap_width \
-  -spacing $upper_strap_width -pitch $upper_strap_pitch -offset $m9_offset
+  -spacing [expr {$upper_strap_pitch / 2 - $upper_strap_width}] -pitch $upper_strap_pitch -offset 1.0
+
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

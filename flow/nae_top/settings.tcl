@@ -29,10 +29,10 @@ set m6_strap_width 0.288
 set m6_strap_pitch 4.32
 set m7_strap_width 0.544
 set m7_strap_pitch 10.88                ;# a VDD and a VSS strap, 10% of M7
-set upper_strap_width 1.6
-set upper_strap_pitch 25.0              ;# two pairs to each bump column
+set upper_strap_width 1.96              ;# M8 and M9 carry power only: 65% of each, VDD and VSS in turn
+set upper_strap_pitch 6.0
 set bump_pitch 50.0
-set bump_feed_um 12.0                   ;# M9 under each bump that feeds the grid
+set bump_pad 24.0                        ;# each bump feeds the M9 straps of its net under its pad
 
 # SCAN
 set scan_chains 16
@@ -47,6 +47,8 @@ set scan_out_driver BUFx4f_ASAP7_75t_SL
 
 # PLACEMENT
 set output_buffer BUFx2_ASAP7_75t_R
+set kept_load_ports {test_mode scan_en}   ;# the clock multiplexers' selects are kept cells
+set kept_load_buffer BUFx4f_ASAP7_75t_R
 set setup_margin 5
 set signal_wire_layer M6               ;# top nets are long and leave the rows for M4 to M7
 set routing_layers M2-M7
