@@ -12,6 +12,38 @@ global_placement -timing_driven -skip_initial_place -density $place_density
 buffer_ports -inputs
 buffer_ports -outputs -buffer_cell $output_buffer
 
+# KEPT LOADS OF CONTROL PORTS
+# Repair leaves a net alone where it meets a kept cell, such as the clock multiplexers' selects. Each such group of
+# loads gets a buffer of its own at its centre, so that repair then buffers the rest of the way from the pin.
+if {[info exists kept_load_ports]} {
+  set block [ord::get_db_block]
+  foreach port $kept_load_ports {
+    set kept {}
+    set x 0
+    set y 0
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+      if {[[$iterm getInst] isDoNotTouch] && [$iterm isInputSignal]} {
+        lappend kept [get_pins [$iterm getName]]
+        lassign [[$iterm getInst] getLocation] inst_x inst_y
+        set x [expr {$x + $inst_x}]
+        set y [expr {$y + $inst_y}]
+      }
+    }
+    if {[llength $kept] == 0} {
+      continue
+    }
+    set units [$block getDbUnitsPerMicron]
+    set location [list [expr {$x / [llength $kept] / double($units)}] [expr {$y / [llength $kept] / double($units)}]]
+    # The kept cells are released only while the buffer goes in.
+    set kept_cells [get_cells -of_objects $kept]
+    unset_dont_touch $kept_cells
+    insert_buffer -buffer_cell $kept_load_buffer -load_pins $kept -location $location \
+      -buffer_name ${port}_kept -net_name ${port}_kept
+    set_dont_touch $kept_cells
+    puts "KEPT LOADS: $port drives [llength $kept] kept pins through a buffer at $location"
+  }
+}
+
 # DESIGN REPAIR
 # scan_en and test_mode are constant in func mode, and get their buffer trees only when
 # asked for by name.
