@@ -1,0 +1,237 @@
+#!/usr/bin/env python3
+
+import argparse
+import csv
+import re
+import sys
+from collections import defaultdict
+
+PIN = re.compile(
+    r"- (\S+) \+ NET \S+ \+ DIRECTION (\S+) \+ USE SIGNAL\s+\+ PORT\s+"
+    r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+"
+    r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) N ;")
+DIE = re.compile(r"^DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;", re.M)
+UNITS = re.compile(r"^UNITS DISTANCE MICRONS (\d+) ;", re.M)
+BUS = re.compile(r"^(\w+)(?:\[(\d+)\])?$")
+EDGES = ("west", "north", "east", "south")
+# A feed whose inside resistors carry more than this is not held at the supply.
+PINNED_AMPS = 1e-6
+
+
+class Miss(Exception):
+    pass
+
+
+def rst_table(header, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    rule = " ".join("=" * width for width in widths)
+    line = lambda cells: " ".join(str(cell).ljust(width) for cell, width in zip(cells, widths)).rstrip()
+    return "\n".join([rule, line(header), rule] + [line(row) for row in rows] + [rule])
+
+
+# PINS
+def read_pins(path):
+    text = open(path).read()
+    die = DIE.search(text)
+    units = UNITS.search(text)
+    if not die or not units:
+        raise Miss(f"{path}: no die area or units")
+    scale = float(units.group(1))
+    width, height = int(die.group(1)) / scale, int(die.group(2)) / scale
+    start = text.find("\nPINS ")
+    end = text.find("\nEND PINS", start)
+    if start < 0 or end < 0:
+        raise Miss(f"{path}: no PINS section")
+    section = text[start:end]
+    declared = int(section.split()[1])
+    pins = []
+    for name, direction, layer, x0, y0, x1, y1, x, y in PIN.findall(section):
+        x0, y0, x1, y1, x, y = (int(value) / scale for value in (x0, y0, x1, y1, x, y))
+        pins.append((name, direction, layer, x, y, round(x1 - x0, 3), round(y1 - y0, 3)))
+    if len(pins) != declared:
+        raise Miss(f"{path}: read {len(pins)} signal pins of {declared}")
+    return width, height, pins
+
+
+def edge_of(x, y, width, height):
+    touching = [edge for edge, gap in zip(EDGES, (x, height - y, width - x, y)) if gap < 0.1]
+    if len(touching) != 1:
+        raise Miss(f"pin at ({x}, {y}) is on no single edge")
+    return touching[0]
+
+
+def runs_of(members):
+    # Consecutive bits in one direction along the edge make a run.
+    runs = [[members[0]]]
+    for member in members[1:]:
+        run = runs[-1]
+        step = None if member[5] is None or run[-1][5] is None else member[5] - run[-1][5]
+        if step in (1, -1) and (len(run) == 1 or step == run[-1][5] - run[-2][5]):
+            run.append(member)
+        else:
+            runs.append([member])
+    return runs
+
+
+def pin_table(path):
+    width, height, pins = read_pins(path)
+    buses = defaultdict(list)
+    for name, direction, layer, x, y, shape_x, shape_y in pins:
+        bus, index = BUS.match(name).groups()
+        edge = edge_of(x, y, width, height)
+        along = y if edge in ("west", "east") else x
+        buses[bus].append((edge, layer, direction, f"{shape_x:.3f} x {shape_y:.3f}", along,
+                           int(index) if index else None))
+
+    rows = []
+    for bus, members in buses.items():
+        kinds = {member[:4] for member in members}
+        if len(kinds) != 1:
+            raise Miss(f"{bus}: bits on more than one edge, layer or shape")
+        edge, layer, direction, shape = kinds.pop()
+        members.sort(key=lambda member: member[4])
+        for run in runs_of(members):
+            first, last = run[0][4], run[-1][4]
+            span = f"{first:.3f}" if len(run) == 1 else f"{first:.3f} to {last:.3f}"
+            if run[0][5] is None:
+                name, order = bus, ""
+            elif len(run) == 1:
+                name, order = f"{bus}[{run[0][5]}]", ""
+            else:
+                low, high = sorted((run[0][5], run[-1][5]))
+                name = f"{bus}[{high}:{low}]"
+                order = "rising" if run[-1][5] > run[0][5] else "falling"
+            rows.append((EDGES.index(edge), first, [edge, name, "in" if direction == "INPUT" else "out",
+                                                    layer, shape, span, order]))
+    rows.sort(key=lambda row: row[:2])
+    header = ["Edge", "Port", "Dir", "Layer", "Shape (um)", "Centre (um)", "Bit order"]
+    return rst_table(header, [row[2] for row in rows]), len(pins)
+
+
+# BUMPS
+def read_strap_width(path):
+    match = re.search(r"^set upper_strap_width ([\d.]+)", open(path).read(), re.M)
+    if not match:
+        raise Miss(f"{path}: no upper_strap_width")
+    return float(match.group(1))
+
+
+def read_feeds(path):
+    feeds = {}
+    for line in open(path):
+        match = re.match(r"sources\.(\w+) = \[(.*)\]\s*$", line)
+        if match:
+            points = re.findall(r'\["M9", ([\d.]+), ([\d.]+)\]', match.group(2))
+            feeds[match.group(1)] = [(float(x), float(y)) for x, y in points]
+    if set(feeds) != {"VDD", "VSS"}:
+        raise Miss(f"{path}: no feed points for VDD and VSS")
+    return feeds
+
+
+def bump_currents(bumps, feeds, current_path, half_width, pitch):
+    # Feeds lie on the strap under their own bump, within half a pitch of it.
+    owner = {}
+    for number, (strap_x, bump_y) in enumerate(bumps):
+        for x, y in feeds:
+            if abs(x - strap_x) < 0.001 and abs(y - bump_y) < pitch / 2:
+                owner.setdefault((x, y), number)
+    if len(owner) != len(feeds):
+        raise Miss(f"{current_path}: {len(feeds) - len(owner)} feed points under no bump")
+    columns = defaultdict(list)
+    for (x, y), number in owner.items():
+        columns[round(x, 3)].append((y, number))
+
+    # The analysis holds every M9 node within a strap width's square of a feed point at the supply.
+    def pinned(layer, x, y):
+        if layer != "M9":
+            return None
+        for strap_x, points in columns.items():
+            if abs(x - strap_x) <= half_width + 1e-4:
+                for feed_y, number in points:
+                    if abs(y - feed_y) <= half_width + 1e-4:
+                        return number
+        return None
+
+    # The table gives magnitudes only. Every resistor that leaves a held node carries current away from the
+    # supply, so the magnitudes of those resistors add up to the bump's current.
+    amps = [0.0] * len(bumps)
+    inside = 0.0
+    with open(current_path) as table:
+        rows = csv.reader(table)
+        header = next(rows, None)
+        if not header or len(header) != 7 or "Current" not in header[6]:
+            raise Miss(f"{current_path}: not a current table")
+        for row in rows:
+            if len(row) != 7:
+                raise Miss(f"{current_path}: unparsed line {','.join(row)}")
+            current = abs(float(row[6]))
+            one = pinned(row[0], float(row[1]), float(row[2]))
+            other = pinned(row[3], float(row[4]), float(row[5]))
+            if one is not None and other is not None:
+                if one == other:
+                    inside = max(inside, current)
+            elif one is not None or other is not None:
+                amps[one if one is not None else other] += current
+    if inside > PINNED_AMPS:
+        raise Miss(f"{current_path}: {inside:.3g} A flows inside a feed, so its nodes are not all held")
+    if min(amps) <= 0.0:
+        raise Miss(f"{current_path}: a bump carries no current")
+    return amps
+
+
+def bump_table(bump_path, feed_path, settings_path, current_paths):
+    half_width = read_strap_width(settings_path) / 2
+    feeds = read_feeds(feed_path)
+    bumps = list(csv.DictReader(open(bump_path)))
+    if not bumps:
+        raise Miss(f"{bump_path}: no bumps")
+    xs = sorted({float(bump["bump_x"]) for bump in bumps})
+    ys = sorted({float(bump["bump_y"]) for bump in bumps}, reverse=True)
+    pitch = xs[1] - xs[0]
+    map_cells = {}
+    totals = {}
+    for net, current_path in zip(("VDD", "VSS"), current_paths):
+        mine = [bump for bump in bumps if bump["net"] == net]
+        amps = bump_currents([(float(bump["strap_x"]), float(bump["bump_y"])) for bump in mine],
+                             feeds[net], current_path, half_width, pitch)
+        for bump, current in zip(mine, amps):
+            map_cells[(float(bump["bump_x"]), float(bump["bump_y"]))] = f"{net} {current * 1e3:.1f}"
+        totals[net] = (len(mine), sum(amps), min(amps), max(amps))
+    header = ["y (um)"] + [f"{x:.1f}" for x in xs]
+    rows = [[f"{y:.1f}"] + [map_cells.get((x, y), "") for x in xs] for y in ys]
+    summary = "\n".join(
+        f"{net}: {count} bumps, {total * 1e3:.1f} mA in all, {total / count * 1e3:.1f} mA mean, "
+        f"{low * 1e3:.1f} to {high * 1e3:.1f} mA"
+        for net, (count, total, low, high) in totals.items())
+    return rst_table(header, rows), summary
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    pins = commands.add_parser("pins")
+    pins.add_argument("def_path")
+    bumps = commands.add_parser("bumps")
+    bumps.add_argument("bump_path")
+    bumps.add_argument("feed_path")
+    bumps.add_argument("settings_path")
+    bumps.add_argument("vdd_current_path")
+    bumps.add_argument("vss_current_path")
+    arguments = parser.parse_args()
+    try:
+        if arguments.command == "pins":
+            table, count = pin_table(arguments.def_path)
+            print(table)
+            print(f"{count} signal pins", file=sys.stderr)
+        else:
+            table, summary = bump_table(arguments.bump_path, arguments.feed_path, arguments.settings_path,
+                                        (arguments.vdd_current_path, arguments.vss_current_path))
+            print(table)
+            print(summary, file=sys.stderr)
+    except (Miss, OSError, ValueError) as error:
+        print(f"integration tables: {error}", file=sys.stderr)
+        sys.exit(2)
+
+
+if __name__ == "__main__":
+    main()
