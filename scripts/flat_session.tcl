@@ -41,7 +41,7 @@ set top_netlist [require [input TOP_NETLIST build/nae_top/8_final.v]]
 set top_spef [require [input TOP_SPEF build/nae_top/8_final.spef]]
 read_verilog $stripe_netlist
 read_verilog $top_netlist
-link_design -hier nae_top
+link_design nae_top
 
 set stripes {}
 for {set index 0} {$index < 8} {incr index} {
@@ -88,8 +88,8 @@ foreach line [lrange [split [regsub {Found \d+ partially.*} $annotation ""] \n] 
     incr loaded_unannotated
     continue
   }
-  set net [get_property $pin net]
-  if {$net ne "" && $net ne "NULL" && [llength [get_pins -of_objects $net]] > 1} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] == 1 && [llength [get_pins -of_objects $net]] > 1} {
     incr loaded_unannotated
   }
 }
