@@ -93,3 +93,18 @@ shift-vcd-own-nae_stripe:
 
 shift-vcd-own-nae_top: $(IR_DIR)/nae_stripe/own_shift.vcd
 	$(own_top_vcd)
+
+# GRID DROP ESTIMATE
+# The top's grid at the workload power, with each layer's share, for the grid's derivation in the plan. It prints
+# figures and judges nothing: the sign-off's drop check is the judge. The powers are those of sign-off runs
+# nae_stripe-r3 and nae_top-t2.
+GRID_DROP_STRIPE_MW ?= 59.57
+GRID_DROP_TOP_MW ?= 25.0
+.PHONY: grid-drop
+grid-drop:
+	@mkdir -p $(BUILD)/metrics/grid_drop
+	DROP_LAYOUT=$(BUILD)/nae_top/3_pdn.odb DROP_SOURCES=$(BUILD)/nae_top/power_sources.toml \
+	  DROP_STRIPE_MW=$(GRID_DROP_STRIPE_MW) DROP_TOP_MW=$(GRID_DROP_TOP_MW) DROP_OUT=$(BUILD)/metrics/grid_drop/grid_drop.txt \
+	  LEVEL=nae_top $(PNR) -exit scripts/grid_drop.tcl > $(BUILD)/metrics/grid_drop/grid_drop.log 2>&1 \
+	  || { tail -20 $(BUILD)/metrics/grid_drop/grid_drop.log; exit 1; }
+	@cat $(BUILD)/metrics/grid_drop/grid_drop.txt

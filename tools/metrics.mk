@@ -1,9 +1,11 @@
 # FLAT SESSIONS
 # One session a mode and a corner, over the top's netlist with each stripe's netlist and parasitics under its
-# instance. The flat top holds about 400,000 cells, so a lock keeps to one session at a time, across make calls too.
+# instance. The flat top holds about 400,000 cells, so a lock keeps to one session a mode at a time, across make calls
+# too. OpenROAD's timer runs them: the layout tool's timer gives the kit's full adders negative delays on their sum
+# arcs (-9 to -20 ps at SS), which made up hold misses inside the stripe that the sign-off's timer does not see.
 METRICS_DIR := build/metrics
 FLAT_DIR := $(METRICS_DIR)/flat
-FLAT_LOCK := $(METRICS_DIR)/flat.lock
+FLAT_LOCK = $(METRICS_DIR)/flat.$1.lock
 FLAT_THREADS := 4
 
 # The flow's outputs are named by their full path, so that no rule of the flow starts from here. A missing one
@@ -12,10 +14,10 @@ FLAT_LAYOUT := $(foreach level,nae_top nae_stripe,\
   $(foreach file,8_route.odb 8_final.v 8_final.spef,$(CURDIR)/build/$(level)/$(file)))
 FLAT_SCRIPT := scripts/flat_session.tcl
 
-# A session's log may hold these warnings and no others: no LEF is read for timing alone (LPN-0068), and timing.txt
-# counts the nets that extraction left out or joined in part (STA-3366, STA-3192), where a loaded net left out fails.
-# Any other warning, a netlist that names no port of the stripe (STA-0201) among them, fails the session.
-FLAT_WARNINGS := LPN-0068 STA-3192 STA-3366
+# A session's log may hold these warnings and no others: the kit's libraries time some cells from an output pin (1212).
+# Any other warning or error, a netlist that names no port of the stripe among them, fails the session.
+FLAT_TIMER := sta
+FLAT_WARNINGS := 1212
 
 # Runs a session in folder $1 for mode $2 and corner $3, with the settings $4 and the further warnings $5.
 define flat_session
@@ -28,10 +30,11 @@ define flat_session
 	  done; \
 	done
 	@echo "flat session $2 $3 in $1"
-	@flock $(FLAT_LOCK) env MODE=$2 CORNER=$3 OUT_DIR=$1 $4 \
-	  $(PNR) -threads $(FLAT_THREADS) -exit $(FLAT_SCRIPT) > $1/session.log 2>&1 \
+	@mkdir -p $(METRICS_DIR)
+	@flock $(call FLAT_LOCK,$2) env MODE=$2 CORNER=$3 OUT_DIR=$1 $4 \
+	  $(FLAT_TIMER) -no_splash -threads $(FLAT_THREADS) -exit $(FLAT_SCRIPT) > $1/session.log 2>&1 \
 	  || { tail -20 $1/session.log; exit 1; }
-	@! grep -E '^\[(ERROR|WARNING) ' $1/session.log | grep -vE '\[WARNING ($(subst $(space),|,$(strip $(FLAT_WARNINGS) $5)))\]' \
+	@! grep -E '^(Error|Warning)' $1/session.log | grep -vE '^Warning ($(subst $(space),|,$(strip $(FLAT_WARNINGS) $5)))[: ]' \
 	  || { echo "$1/session.log has the warnings above"; rm -f $1/session.done; exit 1; }
 	@test -f $1/session.done
 endef
