@@ -490,14 +490,59 @@ Power
 VDD and VSS bumps alternate on a 50 um array over the whole outline. The top's grid is M9
 and M8 straps, with vertical M7 straps over the stripes (about 10% of M7) that land on the
 stripes' M6 straps, since M6 and M8 are both horizontal and one of the two stripe rows
-would otherwise meet no M8 strap. Each bump feeds at least 10 um of M9. Each stripe's grid
-is M1 and M2 rails with M5 and M6 straps, and its power pins are the M6 straps.
+would otherwise meet no M8 strap. Each stripe's grid is M1 and M2 rails with M5 and M6
+straps, and its power pins are the M6 straps. The engine's own supply pins are its M9
+straps.
 
 The static drop budget is 3% at 1.25 times the workload power. We split it into 2.0% for
 the top and 1.0% for the stripe, since their drops add, so the sign-off limits at the
 simulated power are 1.6% and 0.8%. Shift power comes from a simulation that shifts
 alternating ones and zeros through every chain, and is held to the same split. A macro
 accessed in every cycle counts 3 mW, pro rata.
+
+Top grid
+~~~~~~~~
+
+We size the top's grid from the current it carries. The workload draws 501 mW, of which
+each stripe takes 59.6 mW, so the engine needs 716 mA at 0.7 V and each stripe 85 mA. The
+array holds 12 by 6 bumps, 36 of each net, so a bump carries 19.9 mA on average. The top's
+limit of 1.6% is 11.2 mV at the simulated power. The sheet resistances are those of the
+extraction rules: 0.401 ohm per square on M7, M8 and M9, 8.2 ohm per cut on V6 and V7 and
+6.3 ohm on V8.
+
+- Bump pads are 24 um square, and each feeds every M9 strap of its net that lies wholly
+  under it, three or four straps over the pad's 24 um.
+- M8 and M9 carry only power, so they are as dense as the deck allows: straps of 1.96 um,
+  VDD and VSS in turn at a 6.0 um pitch, which keeps the 1.0 um spacing that wide metal
+  needs. Each net then covers a third of each layer, a sheet of 1.23 ohm per square in
+  both directions. Current spreads from a pad of radius 12 um over the 40 um radius that a
+  bump of its net serves (the same-net bumps lie 50 by 100 um apart), which gives
+  I Rs / 2 pi (ln(40/12) - 1/2) = 2.7 mV in M9 and M8 together.
+- M7 over a stripe is 12.6 straps of each net (0.544 um at 10.88 um), 10% of the layer.
+  M8 crosses them every 6 um, so each M7 strap carries its 6.7 mA in short pieces and
+  drops under 0.3 mV. The stripe outputs that cross a column on M7 take at most 707 of
+  its 2,146 tracks (column 2, over the pass-through, in run r3), and the straps block
+  12%, so M7 stays at 10%.
+- Each stripe meets the top at 378 crossings of M7 and its M6 pins per net, 0.22 mA each
+  through a V6 array at a 0.078 um cut pitch, well under 0.1 mV.
+
+================================= ============ ============================
+Part of the path                  Budget       Estimate, workload power
+================================= ============ ============================
+Bump pad into M9 and M8            6.0 mV       2.8 mV VDD, 3.3 mV VSS
+V8 and V7                          1.0 mV       under 0.1 mV
+M7 over the stripes                1.5 mV       0.2 mV VDD, 0.3 mV VSS
+V6 onto the stripes' pins          0.5 mV       0.1 mV
+Rails and straps of the top's own  1.0 mV       0.8 mV VDD, 1.3 mV VSS
+Margin                             1.2 mV
+Total                              11.2 mV      4.3 mV VDD, 5.0 mV VSS
+================================= ============ ============================
+
+The estimates come from the project's own drop analysis of the top's grid (make
+grid-drop), which makes the layers ideal one after another from the bumps down to give
+each its share. On the earlier grid (M8 and M9 straps of 1.6 um at 25 um, one strap fed
+over 12 um under each bump) it read 4.6% where sign-off read 8.0%, so it reads low, and
+the sign-off run is the figure that counts (runs/README.rst).
 
 Budgets
 -------

@@ -185,6 +185,16 @@ top's area of runs p2 and p3 was not kept.
      - 0
      - 4,509
      - `RTL freeze <r3-rtl-freeze.rst>`_
+   * - r4 t3
+     - nae_top
+     - routed, partial sign-off
+     - +0.6
+     - 0.0
+     - +2.3
+     - 587
+     - 0
+     - 4,436
+     - `Closure, first pass <r4-closure-first-pass.rst>`_
 
 Synthesis counts are in `Sizing <sizing.rst>`_, and excerpts of the partial sign-off runs
 in `Sign-off excerpts <signoff-excerpts.rst>`_.
