@@ -21,6 +21,7 @@ set m5_strap_width 0.216
 set m5_strap_pitch 4.32
 set m6_strap_width 0.288
 set m6_strap_pitch 4.32
+set macro_pad_length 0.528              ;# V4 pads on the macros' M4 bars, past M4.W.3's 481 nm reach
 
 # SCAN
 set scan_chains 16
