@@ -74,7 +74,7 @@ define checks_bad_case
 endef
 
 # The commands of the cases.
-case_shares = $(CELL_SHARES_RUN) --stripe-def $(METRICS_CASES)/$1/nae_stripe.def --top-def $(CHECKS_TOP_DEF)
+case_shares = $(CELL_SHARES_RUN) --pending /dev/null --stripe-def $(METRICS_CASES)/$1/nae_stripe.def --top-def $(CHECKS_TOP_DEF)
 CASE_PERIOD_RUN = $(FLAT_TIMING_RUN) --session $(METRICS_CASES)/period $(foreach sdc,$(CHECKS_SDC),--sdc $(sdc))
 CASE_SLEW_RUN = $(FLAT_TIMING_RUN) $(call flat_args,func_SS func_FF) --sdc $(METRICS_CASES)/slew/nae_top.func.sdc
 CASE_SESSION_RUN = $(FLAT_TIMING_RUN) --session $(METRICS_CASES)/missing --sdc constraints/nae_top.func.sdc

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+from pathlib import Path
 import os
 import re
 import sys
@@ -164,6 +165,7 @@ def main():
     parser.add_argument("--stripe-def", required=True)
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
     misses = []
@@ -211,8 +213,22 @@ def main():
         print(f"cell shares: {miss}")
         return 1
 
-    print(f"cell shares: {len(misses)} misses" + (f" ({'; '.join(misses)})" if misses else ""))
-    return 1 if misses else 0
+    # A miss that signoff/pending lists is reported and passes; a listed one that is met fails.
+    pending = set()
+    if Path(args.pending).exists():
+        pending = {line.split()[0] for line in Path(args.pending).read_text().splitlines() if line.strip()}
+    keys = {miss: miss.replace(" ", "_") for miss in misses}
+    listed = [miss for miss in misses if keys[miss] in pending]
+    unlisted = [miss for miss in misses if keys[miss] not in pending]
+    stale = [key for key in ("nae_stripe_utilization", "nae_stripe_SLVT_share", "nae_stripe_hold_buffers",
+                             "nae_top_SLVT_share", "nae_top_hold_buffers", "engine_SLVT_share", "engine_hold_buffers")
+             if key in pending and key not in keys.values()]
+    for miss in listed:
+        print(f"cell shares: {miss} misses and is pending")
+    for key in stale:
+        print(f"cell shares: {key} is pending but met")
+    print(f"cell shares: {len(unlisted)} misses not pending" + (f" ({'; '.join(unlisted)})" if unlisted else ""))
+    return 1 if unlisted or stale else 0
 
 
 if __name__ == "__main__":
