@@ -1,22 +1,101 @@
 # HAND-OFF
-# The integrator's set: both GDS files, the stripe's abstract and timing models, the top's own abstract and models, the
-# routed netlists and parasitics, and the constraints of every mode.
+# The integrator's set, built from the routed databases into one folder with a manifest: the GDS of both levels, the
+# abstracts and timing models of both, the routed netlists, the parasitics of each extraction corner and the
+# constraints of every mode and corner. The router's rules and the views come from flow/flow.mk, included first.
 HANDOFF := build/handoff
+HANDOFF_LEVELS := nae_stripe nae_top
+HANDOFF_MODES := func shift capture
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_THREADS ?= 1
+HANDOFF_RUN_THREADS ?= 4
 .PHONY: handoff
+.PRECIOUS: build/%/handoff/spef.inputs build/%/handoff/spef.done \
+  build/%/handoff/views_check.txt build/nae_top/handoff/abstract.inputs
+
+# The commit of the checkout, marked when tracked files differ from it.
+HANDOFF_COMMIT := $(shell git rev-parse HEAD 2>/dev/null)$(if $(shell git status --porcelain --untracked-files=no 2>/dev/null),+modified)
+OPENROAD_VERSION = $(shell $(OPENROAD) -version)
+OPENROAD_RUN = $(OPENROAD) -no_splash -no_init -threads $(HANDOFF_THREADS) -exit
+SIGNOFF_HELPER := /opt/signoff/sdc.tcl
+
+role_of = $(if $(filter SS,$1),slow,$(if $(filter TT,$1),typical,fast))
+
+# Runs the command $2 with its output in the log $1, and shows the log's end on a failure.
+define handoff_run
+	@mkdir -p $(dir $1)
+	$2 > $1 2>&1 || { tail -20 $1; exit 1; }
+endef
+
+# Runs the check $2 with its output kept in $1, and passes on its exit code.
+define handoff_report
+	@mkdir -p $(dir $1)
+	@$2 > $1 2>&1; status=$$?; cat $1; exit $$status
+endef
+
+# ENGINE ABSTRACT
+# The views' abstract gives the engine's supply pins every shape of its grid, M1 rails and vias included. The
+# integrator's abstract has them on the top grid layer alone.
+build/nae_top/handoff/abstract.inputs: FORCE
+	$(call refresh_stamp,$@,flow/abstract.tcl flow/common.tcl flow/nae_top/settings.tcl,$(PNR_VERSION))
+
+build/nae_top/handoff/nae_top.lef: build/nae_top/8_route.odb build/nae_top/handoff/abstract.inputs build/nae_stripe/nae_stripe.lef
+	$(call handoff_run,build/nae_top/handoff/abstract.log,LEVEL=nae_top STAGE=8_route OUT=$@ NUM_THREADS=$(HANDOFF_RUN_THREADS) $(PNR_RUN) flow/abstract.tcl)
+
+build/nae_top/handoff/abstract_check.txt: build/nae_top/handoff/nae_top.lef build/nae_top/nae_top.lef scripts/check_abstract.py
+	$(call handoff_report,$@,$(PYTHON) scripts/check_abstract.py --lef $< --layer M9 --reference build/nae_top/nae_top.lef)
+
+# The top's views, written by the rules of flow/flow.mk.
 build/nae_top/nae_top.lef build/nae_top/nae_top_slow.lib build/nae_top/nae_top_typical.lib build/nae_top/nae_top_fast.lib: build/nae_top/views.done
 	@test -f $@ || { echo "$@ was not written"; exit 1; }
 
-handoff: build/nae_stripe/8_final.gds build/nae_top/8_final.gds build/nae_stripe/8_final.v build/nae_top/8_final.v \
-  build/nae_stripe/nae_stripe.lef build/nae_top/nae_top.lef build/nae_top/nae_top_slow.lib
+# TIMING VIEWS
+# Each level's three models against the constraints that they were written from, and the kit's cells of each corner.
+KIT_LIB = $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$1_nldm_220122.lib.gz
+views_libs = $(foreach role,slow typical fast,build/$1/$1_$(role).lib)
+
+build/%/handoff/views_check.txt: build/%/views.done build/%/views.sdc scripts/check_views.py
+	$(call handoff_report,$@,$(PYTHON) scripts/check_views.py --level $* $(foreach corner,SS TT FF,\
+	  --lib $(call role_of,$(corner))=build/$*/$*_$(call role_of,$(corner)).lib \
+	  --kit-lib $(call role_of,$(corner))=$(call KIT_LIB,$(corner))) --sdc build/$*/views.sdc)
+
+# PARASITICS
+# ASAP7's extraction rules hold one model (DensityRate 1), which the routing stage and the sign-off extract alike and
+# use at the slow, typical and fast corners. The script fails if the rules hold a model that is not named here.
+EXTRACTION_CORNERS := nominal:0
+EXTRACTION_NAMES := $(foreach entry,$(EXTRACTION_CORNERS),$(firstword $(subst :, ,$(entry))))
+HANDOFF_SPEF = build/$1/handoff/spef/$1.$(firstword $(EXTRACTION_NAMES)).spef
+
+build/%/handoff/spef.inputs: FORCE
+	$(call refresh_stamp,$@,flow/extract.tcl $(FLOW_COMMON) $(PLATFORM_DIR)/rcx_patterns.rules $(PLATFORM_DIR)/setRC.tcl,$(PNR_VERSION) $(EXTRACTION_CORNERS))
+
+build/%/handoff/spef.done: build/%/8_route.odb build/%/handoff/spef.inputs
+	@rm -f $@
+	$(call handoff_run,build/$*/handoff/extract.log,LEVEL=$* STAGE=8_route OUT_DIR=build/$*/handoff/spef \
+	  EXTRACTION_CORNERS="$(EXTRACTION_CORNERS)" NUM_THREADS=$(HANDOFF_RUN_THREADS) $(PNR_RUN) flow/extract.tcl)
+	@grep "^EXTRACT: .*spef" build/$*/handoff/extract.log
+	touch $@
+
+define spef_file_rule
+build/$1/handoff/spef/$1.$2.spef: build/$1/handoff/spef.done
+	@test -f $$@ || { echo "$$@ was not written"; exit 1; }
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach name,$(EXTRACTION_NAMES),$(eval $(call spef_file_rule,$(level),$(name)))))
+
+# THE SET
+HANDOFF_INPUTS := $(foreach level,$(HANDOFF_LEVELS),build/$(level)/8_final.gds build/$(level)/8_final.v \
+  $(call views_libs,$(level)) $(call HANDOFF_SPEF,$(level)) build/$(level)/handoff/views_check.txt) \
+  build/nae_stripe/nae_stripe.lef build/nae_top/handoff/nae_top.lef build/nae_top/handoff/abstract_check.txt
+
+handoff: $(HANDOFF_INPUTS)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
-	for level in nae_stripe nae_top; do \
+	for level in $(HANDOFF_LEVELS); do \
 	  cp build/$$level/8_final.gds $(HANDOFF)/gds/$$level.gds; \
-	  cp build/$$level/$$level.lef $(HANDOFF)/lef/; \
 	  cp build/$$level/$${level}_slow.lib build/$$level/$${level}_typical.lib build/$$level/$${level}_fast.lib $(HANDOFF)/lib/; \
 	  cp build/$$level/8_final.v $(HANDOFF)/netlist/$$level.v; \
-	  cp build/$$level/8_final.spef $(HANDOFF)/spef/$$level.spef; \
+	  cp build/$$level/handoff/spef/*.spef $(HANDOFF)/spef/; \
 	done
+	cp build/nae_stripe/nae_stripe.lef build/nae_top/handoff/nae_top.lef $(HANDOFF)/lef/
 	cp constraints/*.sdc $(HANDOFF)/sdc/
 	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST.sha256
 	@echo "hand-off set in $(HANDOFF): $$(find $(HANDOFF) -type f | wc -l) files"
