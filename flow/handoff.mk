@@ -8,8 +8,8 @@ HANDOFF_MODES := func shift capture
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_THREADS ?= 1
 HANDOFF_RUN_THREADS ?= 4
-.PHONY: handoff
-.PRECIOUS: build/%/handoff/spef.inputs build/%/handoff/spef.done \
+.PHONY: handoff handoff-checks
+.PRECIOUS: build/%/handoff/spef.inputs build/%/handoff/sdc.inputs build/%/handoff/check.inputs build/%/handoff/spef.done \
   build/%/handoff/views_check.txt build/nae_top/handoff/abstract.inputs
 
 # The commit of the checkout, marked when tracked files differ from it.
@@ -81,10 +81,56 @@ build/$1/handoff/spef/$1.$2.spef: build/$1/handoff/spef.done
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach name,$(EXTRACTION_NAMES),$(eval $(call spef_file_rule,$(level),$(name)))))
 
+# CONSTRAINTS
+# Each mode and corner in a session of its own, in the sign-off's timer on the routed DEF and the hand-off SPEF,
+# with the port budgets' clock arrivals written as numbers.
+build/%/handoff/sdc.inputs: FORCE
+	$(call refresh_stamp,$@,flow/handoff_sdc.tcl $(FLOW_COMMON) $(foreach mode,$(HANDOFF_MODES),constraints/$*.$(mode).sdc) $(SIGNOFF_HELPER),$(OPENROAD_VERSION))
+
+build/%/handoff/check.inputs: FORCE
+	$(call refresh_stamp,$@,scripts/port_slack.tcl $(foreach mode,$(HANDOFF_MODES),constraints/$*.$(mode).sdc) $(SIGNOFF_HELPER),$(OPENROAD_VERSION))
+
+# The top reads each stripe's abstract and model of the corner.
+STRIPE_VIEWS := build/nae_stripe/nae_stripe.lef $(call views_libs,nae_stripe)
+level_views = $(if $(filter nae_top,$1),$(STRIPE_VIEWS))
+level_session = $(if $(filter nae_top,$1),STRIPE_LEF=build/nae_stripe/nae_stripe.lef STRIPE_LIB=build/nae_stripe/nae_stripe_$(call role_of,$2).lib)
+
+# Level $1, mode $2, corner $3: the written constraints, and a fresh session on the routed netlist with the committed
+# and with the written ones.
+define handoff_sdc_rules
+build/$1/handoff/sdc/$1.$2.$3.sdc: build/$1/8_final.def build/$1/handoff/spef.done build/$1/handoff/sdc.inputs $(call level_views,$1)
+	$$(call handoff_run,build/$1/handoff/sdc/$1.$2.$3.log,LEVEL=$1 MODE=$2 CORNER=$3 DEF=build/$1/8_final.def \
+	  SPEF=$(call HANDOFF_SPEF,$1) OUT=$$@ RUN_COMMIT=$(HANDOFF_COMMIT) NUM_THREADS=$(HANDOFF_THREADS) $$(OPENROAD_RUN) flow/handoff_sdc.tcl)
+
+build/$1/handoff/check/$2.$3.committed.txt: build/$1/8_final.v build/$1/handoff/spef.done build/$1/handoff/check.inputs $(call level_views,$1)
+	$$(call handoff_run,$$(@:.txt=.log),KIND=level LEVEL=$1 CORNER=$3 SDC=constraints/$1.$2.sdc OUT=$$@ \
+	  NETLIST=build/$1/8_final.v SPEF=$(call HANDOFF_SPEF,$1) $(call level_session,$1,$3) $$(OPENROAD_RUN) scripts/port_slack.tcl)
+
+build/$1/handoff/check/$2.$3.written.txt: build/$1/handoff/sdc/$1.$2.$3.sdc build/$1/handoff/check.inputs
+	$$(call handoff_run,$$(@:.txt=.log),KIND=level LEVEL=$1 CORNER=$3 SDC=$$< OUT=$$@ \
+	  NETLIST=build/$1/8_final.v SPEF=$(call HANDOFF_SPEF,$1) $(call level_session,$1,$3) $$(OPENROAD_RUN) scripts/port_slack.tcl)
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc_rules,$(level),$(mode),$(corner))))))
+
+HANDOFF_SDCS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  build/$(level)/handoff/sdc/$(level).$(mode).$(corner).sdc)))
+sdc_pair = $1.$2.$3 build/$1/handoff/check/$2.$3.committed.txt build/$1/handoff/check/$2.$3.written.txt \
+  build/$1/handoff/check/$2.$3.written.log
+SDC_PAIRS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(call sdc_pair,$(level),$(mode),$(corner)))))
+
+build/handoff-check/sdc_check.txt: $(filter %.txt,$(SDC_PAIRS)) scripts/compare_slack.py
+	$(call handoff_report,$@,$(PYTHON) scripts/compare_slack.py $(foreach word,$(SDC_PAIRS),$(if $(filter %.txt %.log,$(word)),$(word),--pair $(word))))
+
+HANDOFF_CHECKS := build/nae_top/handoff/abstract_check.txt build/nae_stripe/handoff/views_check.txt \
+  build/nae_top/handoff/views_check.txt build/handoff-check/sdc_check.txt
+handoff-checks: $(HANDOFF_CHECKS)
+
 # THE SET
 HANDOFF_INPUTS := $(foreach level,$(HANDOFF_LEVELS),build/$(level)/8_final.gds build/$(level)/8_final.v \
-  $(call views_libs,$(level)) $(call HANDOFF_SPEF,$(level)) build/$(level)/handoff/views_check.txt) \
-  build/nae_stripe/nae_stripe.lef build/nae_top/handoff/nae_top.lef build/nae_top/handoff/abstract_check.txt
+  $(call views_libs,$(level)) $(call HANDOFF_SPEF,$(level))) \
+  build/nae_stripe/nae_stripe.lef build/nae_top/handoff/nae_top.lef $(HANDOFF_SDCS) $(HANDOFF_CHECKS)
 
 handoff: $(HANDOFF_INPUTS)
 	rm -rf $(HANDOFF)
@@ -94,8 +140,8 @@ handoff: $(HANDOFF_INPUTS)
 	  cp build/$$level/$${level}_slow.lib build/$$level/$${level}_typical.lib build/$$level/$${level}_fast.lib $(HANDOFF)/lib/; \
 	  cp build/$$level/8_final.v $(HANDOFF)/netlist/$$level.v; \
 	  cp build/$$level/handoff/spef/*.spef $(HANDOFF)/spef/; \
+	  cp build/$$level/handoff/sdc/*.sdc $(HANDOFF)/sdc/; \
 	done
 	cp build/nae_stripe/nae_stripe.lef build/nae_top/handoff/nae_top.lef $(HANDOFF)/lef/
-	cp constraints/*.sdc $(HANDOFF)/sdc/
 	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST.sha256
 	@echo "hand-off set in $(HANDOFF): $$(find $(HANDOFF) -type f | wc -l) files"
