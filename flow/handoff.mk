@@ -8,7 +8,7 @@ HANDOFF_MODES := func shift capture
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_THREADS ?= 1
 HANDOFF_RUN_THREADS ?= 4
-.PHONY: handoff handoff-checks
+.PHONY: handoff handoff-checks handoff-cases
 .PRECIOUS: build/%/handoff/spef.inputs build/%/handoff/sdc.inputs build/%/handoff/check.inputs build/%/handoff/spef.done \
   build/%/handoff/views_check.txt build/nae_top/handoff/abstract.inputs
 
@@ -128,20 +128,78 @@ HANDOFF_CHECKS := build/nae_top/handoff/abstract_check.txt build/nae_stripe/hand
 handoff-checks: $(HANDOFF_CHECKS)
 
 # THE SET
-HANDOFF_INPUTS := $(foreach level,$(HANDOFF_LEVELS),build/$(level)/8_final.gds build/$(level)/8_final.v \
-  $(call views_libs,$(level)) $(call HANDOFF_SPEF,$(level))) \
-  build/nae_stripe/nae_stripe.lef build/nae_top/handoff/nae_top.lef $(HANDOFF_SDCS) $(HANDOFF_CHECKS)
+# Each entry is a file of the set and the build file that it is a copy of. The manifest script names the database,
+# script and session that made each, and fails on a file that it cannot place.
+define handoff_entries
+$(foreach level,$(HANDOFF_LEVELS),\
+  gds/$(level).gds=build/$(level)/8_final.gds \
+  netlist/$(level).v=build/$(level)/8_final.v \
+  $(foreach role,slow typical fast,lib/$(level)_$(role).lib=build/$(level)/$(level)_$(role).lib) \
+  $(foreach name,$(EXTRACTION_NAMES),spef/$(level).$(name).spef=build/$(level)/handoff/spef/$(level).$(name).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+    sdc/$(level).$(mode).$(corner).sdc=build/$(level)/handoff/sdc/$(level).$(mode).$(corner).sdc)) \
+  checks/$(level).views.txt=build/$(level)/handoff/views_check.txt) \
+lef/nae_stripe.lef=build/nae_stripe/nae_stripe.lef \
+lef/nae_top.lef=build/nae_top/handoff/nae_top.lef \
+checks/nae_top.abstract.txt=build/nae_top/handoff/abstract_check.txt \
+checks/constraints.txt=build/handoff-check/sdc_check.txt
+endef
+HANDOFF_ENTRIES := $(strip $(handoff_entries))
+HANDOFF_SOURCES := $(foreach entry,$(HANDOFF_ENTRIES),$(word 2,$(subst =, ,$(entry))))
 
-handoff: $(HANDOFF_INPUTS)
+handoff: $(HANDOFF_SOURCES) scripts/handoff_manifest.py
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
-	for level in $(HANDOFF_LEVELS); do \
-	  cp build/$$level/8_final.gds $(HANDOFF)/gds/$$level.gds; \
-	  cp build/$$level/$${level}_slow.lib build/$$level/$${level}_typical.lib build/$$level/$${level}_fast.lib $(HANDOFF)/lib/; \
-	  cp build/$$level/8_final.v $(HANDOFF)/netlist/$$level.v; \
-	  cp build/$$level/handoff/spef/*.spef $(HANDOFF)/spef/; \
-	  cp build/$$level/handoff/sdc/*.sdc $(HANDOFF)/sdc/; \
-	done
-	cp build/nae_stripe/nae_stripe.lef build/nae_top/handoff/nae_top.lef $(HANDOFF)/lef/
-	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST.sha256
+	$(PYTHON) scripts/handoff_manifest.py --out $(HANDOFF) --commit '$(HANDOFF_COMMIT)' \
+	  --extraction "$(EXTRACTION_CORNERS)" $(foreach entry,$(HANDOFF_ENTRIES),--entry $(entry))
 	@echo "hand-off set in $(HANDOFF): $$(find $(HANDOFF) -type f | wc -l) files"
+
+# BAD CASES
+# Each must fail its check with the miss that it was made for.
+HANDOFF_CASES := build/handoff-cases
+define handoff_bad_case
+	@echo "bad case $1"
+	@mkdir -p $(HANDOFF_CASES)
+	@$2 > $(HANDOFF_CASES)/$1.txt 2>&1; status=$$?; \
+	  grep -E '$3' $(HANDOFF_CASES)/$1.txt; \
+	  if [ $$status -ne 1 ]; then echo "bad case $1 ended with $$status, not 1"; exit 1; fi; \
+	  grep -qE '$3' $(HANDOFF_CASES)/$1.txt || { echo "bad case $1 failed without the miss it was made for"; exit 1; }
+endef
+
+# A fast model that carries the slow clock-to-output, as when one session loads several corners.
+$(HANDOFF_CASES)/nae_top_fast.lib: build/nae_top/nae_top_slow.lib build/nae_top/nae_top_fast.lib
+	@mkdir -p $(@D)
+	sed -e 's/^library (nae_top_slow)/library (nae_top_fast)/' \
+	  -e "s/^\( *nom_voltage :\).*/$$(grep -m1 'nom_voltage' build/nae_top/nae_top_fast.lib)/" \
+	  -e "s/^\( *nom_temperature :\).*/$$(grep -m1 'nom_temperature' build/nae_top/nae_top_fast.lib)/" $< > $@
+
+$(HANDOFF_CASES)/views.sdc: build/nae_top/views.sdc
+	@mkdir -p $(@D)
+	{ cat $<; echo 'set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]'; } > $@
+
+# Every input budget of the stripe 5 ps late, as from a wrong arrival, and a port that does not exist.
+$(HANDOFF_CASES)/late.sdc: build/nae_stripe/handoff/sdc/nae_stripe.func.SS.sdc
+	@mkdir -p $(@D)
+	awk '/^set_input_delay / && / -max / {$$2 = sprintf("%.4f", $$2 + 5)} {print}' $< > $@
+
+$(HANDOFF_CASES)/unknown.sdc: build/nae_stripe/handoff/sdc/nae_stripe.func.SS.sdc
+	@mkdir -p $(@D)
+	{ cat $<; echo 'set_input_delay 10 -clock [get_clocks {core_clk}] [get_ports {no_such_port}]'; } > $@
+
+$(HANDOFF_CASES)/%.written.txt: $(HANDOFF_CASES)/%.sdc build/nae_stripe/handoff/check.inputs
+	$(call handoff_run,$(@:.txt=.log),KIND=level LEVEL=nae_stripe CORNER=SS SDC=$< OUT=$@ \
+	  NETLIST=build/nae_stripe/8_final.v SPEF=$(call HANDOFF_SPEF,nae_stripe) $(OPENROAD_RUN) scripts/port_slack.tcl)
+
+CASE_VIEWS_RUN = $(PYTHON) scripts/check_views.py --level nae_top $(foreach corner,SS TT FF,\
+  --kit-lib $(call role_of,$(corner))=$(call KIT_LIB,$(corner))) --lib slow=build/nae_top/nae_top_slow.lib \
+  --lib typical=build/nae_top/nae_top_typical.lib
+case_stripe_pair = --pair nae_stripe.func.SS build/nae_stripe/handoff/check/func.SS.committed.txt \
+  $(HANDOFF_CASES)/$1.written.txt $(HANDOFF_CASES)/$1.written.log
+
+handoff-cases: build/nae_top/nae_top.lef $(HANDOFF_CASES)/nae_top_fast.lib $(HANDOFF_CASES)/views.sdc \
+  $(HANDOFF_CASES)/late.written.txt $(HANDOFF_CASES)/unknown.written.txt build/nae_stripe/handoff/check/func.SS.committed.txt
+	$(call handoff_bad_case,views_abstract,$(PYTHON) scripts/check_abstract.py --lef build/nae_top/nae_top.lef --layer M9,^abstract check: supply pin VDD has shapes off M9: .*MISS$$)
+	$(call handoff_bad_case,slow_fast_model,$(CASE_VIEWS_RUN) --lib fast=$(HANDOFF_CASES)/nae_top_fast.lib --sdc build/nae_top/views.sdc,^views check: fast clock-to-output .* as when one session loads several corners: MISS$$)
+	$(call handoff_bad_case,driving_cell,$(CASE_VIEWS_RUN) --lib fast=build/nae_top/nae_top_fast.lib --sdc $(HANDOFF_CASES)/views.sdc,^views check: .* sets a driving cell: .*MISS$$)
+	$(call handoff_bad_case,late_inputs,$(PYTHON) scripts/compare_slack.py $(call case_stripe_pair,late),^nae_stripe.func.SS input_register setup .*MISS$$)
+	$(call handoff_bad_case,unknown_port,$(PYTHON) scripts/compare_slack.py $(call case_stripe_pair,unknown),^nae_stripe.func.SS: reading .* printed .*: MISS$$)
+	@echo "handoff-cases: every bad case failed"

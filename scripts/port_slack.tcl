@@ -33,14 +33,15 @@ foreach vt {RVT LVT SLVT} {
 read_liberty [require $lib_dir/fakeram_256x64.lib]
 
 # NETLIST AND PARASITICS
+# The LEFs let the arrival helper of the committed constraints tell the blocks from the registers, and OpenROAD links
+# no netlist without them.
+read_lef [require $platform/lef/asap7_tech_1x_201209.lef]
+foreach tag {R L SL} {
+  read_lef [require $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef]
+}
+read_lef [require $platform/lef/fakeram_256x64.lef]
 switch $kind {
   level {
-    # The LEFs let the arrival helper of the committed constraints tell the blocks from the registers.
-    read_lef [require $platform/lef/asap7_tech_1x_201209.lef]
-    foreach tag {R L SL} {
-      read_lef [require $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef]
-    }
-    read_lef [require $platform/lef/fakeram_256x64.lef]
     if {$level eq "nae_top"} {
       read_lef [require $::env(STRIPE_LEF)]
       read_liberty [require $::env(STRIPE_LIB)]
