@@ -8,7 +8,7 @@ HANDOFF_MODES := func shift capture
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_THREADS ?= 1
 HANDOFF_RUN_THREADS ?= 4
-.PHONY: handoff handoff-checks handoff-cases
+.PHONY: handoff handoff-checks handoff-cases handoff-models
 .PRECIOUS: build/%/handoff/spef.inputs build/%/handoff/sdc.inputs build/%/handoff/check.inputs build/%/handoff/spef.done \
   build/%/handoff/views_check.txt build/nae_top/handoff/abstract.inputs
 
@@ -203,3 +203,47 @@ handoff-cases: build/nae_top/nae_top.lef $(HANDOFF_CASES)/nae_top_fast.lib $(HAN
 	$(call handoff_bad_case,late_inputs,$(PYTHON) scripts/compare_slack.py $(call case_stripe_pair,late),^nae_stripe.func.SS input_register setup .*MISS$$)
 	$(call handoff_bad_case,unknown_port,$(PYTHON) scripts/compare_slack.py $(call case_stripe_pair,unknown),^nae_stripe.func.SS: reading .* printed .*: MISS$$)
 	@echo "handoff-cases: every bad case failed"
+
+# ENGINE MODELS AGAINST FLAT TIMING
+# Port-to-register and register-to-port slack of the engine at SS and FF, from the flat routed netlists with their
+# SPEF and from the engine's model under a wrapper, both against the hand-off constraints. The model is written in
+# func mode, so shift and capture are timed flat only. The flat sessions share the lock of the project's own ones.
+# MODELS_TOOL=$(OPENROAD) runs the same sessions in the sign-off's timer, into a folder of their own.
+MODELS_TOOL ?= $(PNR)
+MODELS_DIR := build/handoff-models$(if $(filter-out $(PNR),$(MODELS_TOOL)),-$(notdir $(firstword $(MODELS_TOOL))))
+MODELS_RUN = $(MODELS_TOOL) -no_splash -no_init -threads $(HANDOFF_RUN_THREADS) -exit
+MODELS_CORNERS := SS FF
+MODELS_MODES ?= $(HANDOFF_MODES)
+MODELS_LOCK := build/metrics/flat.lock
+
+$(MODELS_DIR)/wrapper.v: build/nae_top/8_final.v scripts/model_wrapper.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/model_wrapper.py --netlist $< --top nae_top --out $@
+
+define models_rules
+$(MODELS_DIR)/flat.$1.$2.txt: build/nae_top/handoff/sdc/nae_top.$1.$2.sdc build/nae_top/8_final.v build/nae_stripe/8_final.v \
+  build/nae_top/handoff/spef.done build/nae_stripe/handoff/spef.done scripts/port_slack.tcl
+	@mkdir -p $(MODELS_DIR) build/metrics
+	$$(call handoff_run,$$(@:.txt=.log),flock $(MODELS_LOCK) env KIND=flat LEVEL=nae_top CORNER=$2 SDC=$$< OUT=$$@ \
+	  NETLIST=build/nae_top/8_final.v SPEF=$(call HANDOFF_SPEF,nae_top) STRIPE_NETLIST=build/nae_stripe/8_final.v \
+	  STRIPE_SPEF=$(call HANDOFF_SPEF,nae_stripe) $(MODELS_RUN) scripts/port_slack.tcl)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(MODELS_CORNERS),$(eval $(call models_rules,$(mode),$(corner)))))
+
+# With the constraints' derates, and with the model's own arcs not derated.
+define model_rules
+$(MODELS_DIR)/model.$1.$2.txt: build/nae_top/handoff/sdc/nae_top.func.$1.sdc build/nae_top/nae_top_$(call role_of,$1).lib \
+  build/nae_top/handoff/nae_top.lef \
+  $(MODELS_DIR)/wrapper.v scripts/port_slack.tcl
+	$$(call handoff_run,$$(@:.txt=.log),env KIND=model LEVEL=nae_top CORNER=$1 SDC=$$< OUT=$$@ NETLIST=$(MODELS_DIR)/wrapper.v \
+	  MODEL=build/nae_top/nae_top_$(call role_of,$1).lib MODEL_LEF=build/nae_top/handoff/nae_top.lef $(if $(filter underated,$2),MODEL_DERATE=1.0) \
+	  $(MODELS_RUN) scripts/port_slack.tcl)
+endef
+$(foreach corner,$(MODELS_CORNERS),$(foreach variant,derated underated,$(eval $(call model_rules,$(corner),$(variant)))))
+
+MODELS_SESSIONS := $(foreach mode,$(MODELS_MODES),$(foreach corner,$(MODELS_CORNERS),$(MODELS_DIR)/flat.$(mode).$(corner).txt)) \
+  $(foreach corner,$(MODELS_CORNERS),$(foreach variant,derated underated,$(MODELS_DIR)/model.$(corner).$(variant).txt))
+
+handoff-models: $(MODELS_SESSIONS) scripts/model_flat.py
+	$(call handoff_report,$(MODELS_DIR)/table.txt,$(PYTHON) scripts/model_flat.py --dir $(MODELS_DIR) \
+	  --modes "$(MODELS_MODES)" --corners "$(MODELS_CORNERS)" $(foreach corner,$(MODELS_CORNERS),--model $(corner)=build/nae_top/nae_top_$(call role_of,$(corner)).lib))

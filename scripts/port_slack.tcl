@@ -60,6 +60,7 @@ switch $kind {
     }
   }
   model {
+    read_lef [require $::env(MODEL_LEF)]
     read_liberty [require $::env(MODEL)]
     read_verilog [require $::env(NETLIST)]
     link_design ${level}_model
