@@ -195,6 +195,16 @@ top's area of runs p2 and p3 was not kept.
      - 0
      - 4,436
      - `Closure, first pass <r4-closure-first-pass.rst>`_
+   * - hm
+     - nae_top
+     - r3 layouts, models against flat
+     - -6.5 (flat func SS, router's timer)
+     - not run
+     - +9.8 (flat func FF)
+     - not run
+     - not run
+     - not measured
+     - `Hand-off models against flat timing <handoff-models.rst>`_
 
 Synthesis counts are in `Sizing <sizing.rst>`_, and excerpts of the partial sign-off runs
 in `Sign-off excerpts <signoff-excerpts.rst>`_.
