@@ -67,3 +67,21 @@ Top, ``nae_top-t2``::
     figures: ... synth_cells=16198 die_area_um2=2.0077e+05 cell_area_um2=4508.7 power_mw=501 period_ns=0.6779
              setup_slack_ns=-0.018415 hold_slack_ns=0.001512 timed_endpoints=38814
     SIGNOFF FAIL nae_top (not signed off): 25 passed; failed: ir, drc, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Runs nae_stripe-r4 and nae_top-t3
+---------------------------------
+
+The stripe's whole run and the top's partial run (power, ir, slack, electrical) on the r4 layouts::
+
+    PASS  slack        54 of 54 items passed, 1734 s
+    PASS  ir           2 of 2 items passed, 2860 s
+    PASS  drc          3 of 3 items passed, 4486 s
+    SIGNOFF PASS nae_stripe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  power        5 of 5 items passed, 526 s
+    FAIL  slack        51 of 54 items passed, 575 s
+    FAIL  ir           2 of 3 items passed, 1670 s
+    drop/VDD: 0.65857 % (at most 1.6), 4.61 mV at clkbuf_8_5__f__06708_ (476.01, 42.39)
+    drop/VSS: 0.48757 % (at most 1.6), 3.41 mV at clkbuf_9_1__f__06707_ (8.856, 132.84)
+
+The third ir item failed only because signoff/pending still listed the drop; the row is removed.
+Electrical failed on the slew of test_mode (48 pins over at SS, worst 2.525 ns).
