@@ -81,7 +81,12 @@ func FF      +94.6 ps     +7.0 ps
 shift SS     +214.8 ps    +17.5 ps
 ============ ============ ============
 
-The func SS miss is ``mbist_start`` into the test control, as in sign-off. The shift FF,
+The func SS miss is ``mbist_start`` into the test control, as in sign-off.
+
+Trial, not kept: the stripe's constraints were given an 80 ps input transition on ``clk``,
+since the top delivers up to 78 ps at SS to stripes 2 and 6 (32 to 34 ps to the others).
+The stripe routed to exactly the same result (+17.5 / +10.0 ps, 7,199.6 um2), so the
+change was not committed, and the stripe's abstract still carries no clock pin limit. The shift FF,
 capture and TT sessions were stopped unfinished to free the machine for CI, so flat timing
 and group spacing have no full result on these layouts.
 
