@@ -5,7 +5,7 @@ set block_libs {}
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 20
-set place_utilization 0.575            ;# scan netlist over free core, sized so that the routed stripe lands at 63%
+set place_utilization 0.585            ;# scan netlist over free core, so that the routed stripe lands near 62.6%
 set core_aspect 0.94                   ;# height over width
 set core_margin 1.08
 set macro_halo 1.08
