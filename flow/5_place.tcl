@@ -49,6 +49,7 @@ if {[info exists kept_load_ports]} {
 # asked for by name.
 estimate_parasitics -placement
 repair_design -case_ports
+repair_control_slews
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_R/H
 
@@ -66,6 +67,7 @@ check_placement -verbose
 # TIMING
 estimate_parasitics -placement
 report_stage 5_place
+report_control_slews 5_place
 report_scan_enable
 save_stage 5_place
 write_def $build_dir/5_place.def

@@ -8,6 +8,41 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_
   -max_slew $clock_max_slew
 set_propagated_clock [all_clocks]
 
+# SHIFT GROUP DELAYS
+# The groups' trees start together at the hub, but the far groups' stripes lie up to 500 um from it. In test mode
+# the nearer groups take their shift clock through a few buffers, so that every group lands in its window around
+# group 0's mean. Functional mode selects clk at the same multiplexers and never passes these buffers.
+if {[info exists shift_delay_buffers]} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set group 0
+  foreach count $shift_delay_buffers {
+    set driver [[$block findInst u_clock_hub.u_shift_clock_gen.u_phase_drive$group] findITerm Y]
+    for {set index 0} {$index < $count} {incr index} {
+      set loads {}
+      set x 0
+      set y 0
+      foreach iterm [[$driver getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [get_pins [$iterm getName]]
+          lassign [[$iterm getInst] getLocation] load_x load_y
+          set x [expr {$x + $load_x}]
+          set y [expr {$y + $load_y}]
+        }
+      }
+      set location [list [expr {$x / [llength $loads] / double($units)}] [expr {$y / [llength $loads] / double($units)}]]
+      set load_cells [get_cells -of_objects $loads]
+      unset_dont_touch $load_cells
+      insert_buffer -buffer_cell $shift_delay_buffer -load_pins $loads -location $location \
+        -buffer_name shift_delay${group}_$index -net_name shift_delay${group}_$index
+      set_dont_touch $load_cells
+    }
+    set_dont_touch [get_cells -quiet shift_delay${group}_*]
+    puts "SHIFT DELAY: group $group takes its shift clock through $count buffers"
+    incr group
+  }
+}
+
 # PORT BUDGETS
 # The constraints are read again behind the tree, so that port delays count from the mean arrival.
 set ::clock_tree_built 1
@@ -20,6 +55,7 @@ report_clock_skew > $report_dir/6_cts.skew.rpt
 # CONSTANT NETS
 # test_mode and scan_en are constant in the functional constraints, so their nets are buffered by name.
 repair_design -case_ports
+repair_control_slews
 
 # TIMING REPAIR
 # Hold waits for the global routes, where the tree is evened out on its real wires, because buffers added for a

@@ -14,7 +14,11 @@ detailed_route -output_drc $report_dir/8_route.drc.rpt -bottom_routing_layer M2 
 
 # ROUTED TIMING REPAIR
 set extraction_rules $platform/rcx_patterns.rules
-repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin [expr {$hold_margin / 2.0}] \
+set routed_margin 0
+if {[info exists routed_setup_margin]} {
+  set routed_margin $routed_setup_margin
+}
+repair_routed_timing -rounds 3 -setup_margin $routed_margin -hold_margin [expr {$hold_margin / 2.0}] \
   -extract_args [list -ext_model_file $extraction_rules] \
   -design_args [list -case_ports] -route_args [list -bottom_routing_layer M2 -top_routing_layer $routing_layer_max]
 
@@ -26,7 +30,7 @@ set routed_setup [sta::worst_slack -max]
 set routed_hold [sta::worst_slack -min]
 puts [format "ROUTED REPAIR: setup %.1f ps, hold %.1f ps" $routed_setup $routed_hold]
 if {$routed_setup < 0 || $routed_hold < 0} {
-  repair_routed_timing -rounds 2 -more_rounds -all_gains -setup_margin 2 -hold_margin [expr {$hold_margin / 2.0}] \
+  repair_routed_timing -rounds 2 -more_rounds -all_gains -setup_margin [expr {$routed_margin + 2}] -hold_margin [expr {$hold_margin / 2.0}] \
     -extract_args [list -ext_model_file $extraction_rules] \
     -design_args [list -case_ports] -route_args [list -bottom_routing_layer M2 -top_routing_layer $routing_layer_max]
 }
@@ -75,3 +79,4 @@ extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/8_final.spef
 report_stage 8_route
 report_hold 8_route
+report_control_slews 8_route

@@ -122,6 +122,35 @@ proc allow_delay_cells {} {
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 }
 
+# CONTROL NET SLEWS
+# The timer gives nets under case analysis no transition, so repair leaves the constant control nets' slews alone.
+# Their case analysis is lifted while the slews are repaired, and set again for timing.
+proc repair_control_slews {} {
+  global control_ports control_slew_margin
+  if {![info exists control_ports]} {
+    return
+  }
+  set ports [get_ports $control_ports]
+  unset_case_analysis $ports
+  repair_design -slew_margin $control_slew_margin -cap_margin $control_slew_margin
+  set_case_analysis 0 $ports
+}
+
+proc report_control_slews {name} {
+  global control_ports report_dir
+  if {![info exists control_ports]} {
+    return
+  }
+  set ports [get_ports $control_ports]
+  unset_case_analysis $ports
+  report_check_types -max_slew -max_capacitance -violators -digits 1 > $report_dir/$name.slew.rpt
+  set_case_analysis 0 $ports
+  set file [open $report_dir/$name.slew.rpt]
+  set over [regexp -all -line {VIOLATED} [read $file]]
+  close $file
+  puts "[string toupper $name]: $over slew and capacitance limits over with the control ports free"
+}
+
 proc tree_built {name} {
   return [expr {[scan $name %d] >= 6}]
 }

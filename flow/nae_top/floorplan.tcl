@@ -77,6 +77,23 @@ foreach inst [$block getInsts] {
 }
 puts "FLOORPLAN: [llength [$passthru_group getInsts]] pass-through flops held in the middle channel over column 2"
 
+# TEST CONTROL
+# mbist_start enters at the east edge, and the registers that sample it wait at the east end of the middle channel
+# for the eighth cycle of the reset tail. Placed by their other loads, in the channel's west half, they missed setup
+# on the 430 um from the pin. The inputs' open flag then crosses the die register to register.
+set test_region [odb::dbRegion_create $block test_control]
+$test_region setRegionType INCLUSIVE
+odb::dbBox_create $test_region [expr {round(($die_width - $east_strip) * $dbu)}] \
+  [expr {round(($lower_y + $stripe_height + 1.0) * $dbu)}] [expr {round(($die_width - $core_margin) * $dbu)}] \
+  [expr {round(($upper_y - 1.0) * $dbu)}]
+set test_group [odb::dbGroup_create $test_region test_control]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_test_ctrl\.(tail_|open_reg|mbist_run|done_reg|fail_reg|all_done_reg|result_fail_reg)} [$inst getName]]} {
+    $test_group addInst $inst
+  }
+}
+puts "FLOORPLAN: [llength [$test_group getInsts]] test control registers held at the east end of the middle channel"
+
 # WEST PINS
 set middle_y [expr {$south_strip + $stripe_height + $middle_channel / 2}]
 set streams [port_names {query_* key_* value_*}]

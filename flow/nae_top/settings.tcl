@@ -49,6 +49,8 @@ set scan_out_driver BUFx4f_ASAP7_75t_SL
 set output_buffer BUFx2_ASAP7_75t_R
 set kept_load_ports {test_mode scan_en}   ;# the clock multiplexers' selects are kept cells
 set kept_load_buffer BUFx4f_ASAP7_75t_R
+set control_ports {test_mode scan_en}     ;# constant in func, repaired for slew with their case analysis lifted
+set control_slew_margin 20               ;# percent, for the gap to the sign-off's extraction
 set setup_margin 5
 set signal_wire_layer M6               ;# top nets are long and leave the rows for M4 to M7
 set routing_layers M2-M7
@@ -62,9 +64,12 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 20
 set clock_max_slew 45                  ;# at the slow corner, so that the typical one stays under 60
 set hold_margin 5                      ;# the top has no block boundary of its own to cover
+set shift_delay_buffer BUFx2_ASAP7_75t_R
+set shift_delay_buffers {4 4 3 0}        ;# per group, between the shift clock generator and the group's multiplexer
 
 # ROUTING
 set route_adjustments {M2 0.3 M3 0.2}
 set route_time_limit 3600
+set routed_setup_margin 15               ;# the sign-off's extraction reads the top's long nets up to 13 ps slower
 set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}   ;# each threshold implant has its own
 set clock_routing_layers M4-M7                ;# long clock wires stay on the layers that the tree was built for
