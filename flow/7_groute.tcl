@@ -19,9 +19,6 @@ report_clock_skew > $report_dir/7_groute.skew.rpt
 estimate_parasitics -global_routing
 report_stage 7_groute_before_repair
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
-# On the routes' parasitics a margin would rebuffer every net near its limit, and the routes then overflow.
-set control_slew_margin 0
-repair_control_slews
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $report_dir/7_groute.congestion.rpt
