@@ -31,5 +31,6 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # STRIPES
-define_pdn_grid -name stripes -macro -cells nae_stripe -voltage_domains CORE -halo 0
+# The top's M5 and M6 straps stop 0.1 um short of the stripes, or their cut ends stand 40 nm from the stripes' own straps.
+define_pdn_grid -name stripes -macro -cells nae_stripe -voltage_domains CORE -halo 0.1
 add_pdn_connect -grid stripes -layers {M6 M7} -cut_pitch 0.078
