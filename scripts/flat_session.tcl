@@ -11,6 +11,18 @@ proc input {name default} {
   return $default
 }
 
+# OpenSTA's with_output_to_variable catches nothing that the timer prints, so reports are caught here, and an empty
+# one stops the session.
+proc report_text {args} {
+  sta::redirect_string_begin
+  uplevel 1 $args
+  set text [sta::redirect_string_end]
+  if {[string trim $text] eq ""} {
+    error "no output from $args"
+  }
+  return $text
+}
+
 proc require {path} {
   if {![file readable $path]} {
     error "missing input $path"
@@ -68,7 +80,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # ANNOTATION
 # Extraction leaves out nets without a load, such as an adder's unused carry, so only loaded ones count.
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set annotation [report_text report_parasitic_annotation -report_unannotated]
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
     ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   error "unparsed annotation report"
@@ -140,6 +152,10 @@ foreach {side delay} {setup max hold min} {
     set data 0
     foreach point [get_property $end points] {
       set pin [get_property $point pin]
+      # A generated clock's source latency is a point without a pin.
+      if {$pin eq "NULL"} {
+        continue
+      }
       if {[get_full_name $pin] eq $start} {
         set data 1
       }
@@ -160,7 +176,7 @@ close $summary
 set arrivals [open $out_dir/arrivals.txt w]
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set clocks [lsort [lmap clock [get_property $pin clocks] {get_name $clock}]]
-  with_output_to_variable text {report_arrival -digits 3 $pin}
+  set text [report_text report_arrival -digits 3 $pin]
   set found 0
   foreach line [split $text \n] {
     if {[regexp {^\((\S+) \^\) r (-?[0-9.]+):(-?[0-9.]+)} $line -> clock early late]} {
