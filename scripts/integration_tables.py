@@ -43,7 +43,9 @@ def read_pins(path):
     if start < 0 or end < 0:
         raise Miss(f"{path}: no PINS section")
     section = text[start:end]
-    declared = int(section.split()[1])
+    # The supply pins (the M9 straps) are counted in the section's total and listed elsewhere.
+    supplies = len(re.findall(r"\+ USE (?:POWER|GROUND)", section))
+    declared = int(section.split()[1]) - supplies
     pins = []
     for name, direction, layer, x0, y0, x1, y1, x, y in PIN.findall(section):
         x0, y0, x1, y1, x, y = (int(value) / scale for value in (x0, y0, x1, y1, x, y))
