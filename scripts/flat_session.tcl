@@ -100,8 +100,9 @@ foreach line [lrange [split [regsub {Found \d+ partially.*} $annotation ""] \n] 
     incr loaded_unannotated
     continue
   }
-  set net [get_nets -quiet -of_objects $pin]
-  if {[llength $net] == 1 && [llength [get_pins -of_objects $net]] > 1} {
+  # A cell output that drives nothing has no net.
+  set net [$pin net]
+  if {$net ne "NULL" && [llength [get_pins -of_objects $net]] > 1} {
     incr loaded_unannotated
   }
 }
@@ -152,10 +153,6 @@ foreach {side delay} {setup max hold min} {
     set data 0
     foreach point [get_property $end points] {
       set pin [get_property $point pin]
-      # A generated clock's source latency is a point without a pin.
-      if {$pin eq "NULL"} {
-        continue
-      }
       if {[get_full_name $pin] eq $start} {
         set data 1
       }
