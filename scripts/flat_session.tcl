@@ -169,7 +169,10 @@ foreach {side delay} {setup max hold min} {
 close $summary
 
 # CLOCK ARRIVALS
-# The rising arrival, early and late, at the clock pin of every flop, edge time included.
+# The rising arrival, early and late, at the clock pin of every flop, edge time included. OpenSTA passes no edge
+# through a clock gate whose test enable is held at 1, as scan_en is in shift, so the gated flops would have no
+# arrival. scan_en is freed here: the gates' clock arcs are the same either way.
+unset_case_analysis [get_ports scan_en]
 set arrivals [open $out_dir/arrivals.txt w]
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set clocks [lsort [lmap clock [get_property $pin clocks] {get_name $clock}]]
