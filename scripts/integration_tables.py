@@ -14,8 +14,6 @@ DIE = re.compile(r"^DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;", re.M)
 UNITS = re.compile(r"^UNITS DISTANCE MICRONS (\d+) ;", re.M)
 BUS = re.compile(r"^(\w+)(?:\[(\d+)\])?$")
 EDGES = ("west", "north", "east", "south")
-# A feed whose inside resistors carry more than this is not held at the supply.
-PINNED_AMPS = 1e-6
 
 
 class Miss(Exception):
@@ -111,10 +109,10 @@ def pin_table(path):
 
 
 # BUMPS
-def read_strap_width(path):
-    match = re.search(r"^set upper_strap_width ([\d.]+)", open(path).read(), re.M)
+def read_setting(path, name):
+    match = re.search(rf"^set {name} ([\d.]+)", open(path).read(), re.M)
     if not match:
-        raise Miss(f"{path}: no upper_strap_width")
+        raise Miss(f"{path}: no {name}")
     return float(match.group(1))
 
 
@@ -130,34 +128,20 @@ def read_feeds(path):
     return feeds
 
 
-def bump_currents(bumps, feeds, current_path, half_width, pitch):
-    # Feeds lie on the strap under their own bump, within half a pitch of it.
-    owner = {}
-    for number, (strap_x, bump_y) in enumerate(bumps):
-        for x, y in feeds:
-            if abs(x - strap_x) < 0.001 and abs(y - bump_y) < pitch / 2:
-                owner.setdefault((x, y), number)
-    if len(owner) != len(feeds):
-        raise Miss(f"{current_path}: {len(feeds) - len(owner)} feed points under no bump")
-    columns = defaultdict(list)
-    for (x, y), number in owner.items():
-        columns[round(x, 3)].append((y, number))
-
-    # The analysis holds every M9 node within a strap width's square of a feed point at the supply.
-    def pinned(layer, x, y):
-        if layer != "M9":
-            return None
-        for strap_x, points in columns.items():
-            if abs(x - strap_x) <= half_width + 1e-4:
-                for feed_y, number in points:
-                    if abs(y - feed_y) <= half_width + 1e-4:
-                        return number
+def bump_currents(bumps, feeds, current_path, half_pad):
+    # Every feed point lies on a strap under the pad of one bump.
+    def under(x, y):
+        for number, (bump_x, bump_y) in enumerate(bumps):
+            if abs(x - bump_x) <= half_pad + 1e-4 and abs(y - bump_y) <= half_pad + 1e-4:
+                return number
         return None
 
-    # The table gives magnitudes only. Every resistor that leaves a held node carries current away from the
-    # supply, so the magnitudes of those resistors add up to the bump's current.
+    if any(under(x, y) is None for x, y in feeds):
+        raise Miss(f"{current_path}: a feed point lies under no bump pad")
+
+    # The table gives magnitudes only. A bump's current is what leaves the M9 under its pad, along the straps and
+    # down the vias, since the pads draw from no other region and each other's straps never meet.
     amps = [0.0] * len(bumps)
-    inside = 0.0
     with open(current_path) as table:
         rows = csv.reader(table)
         header = next(rows, None)
@@ -166,23 +150,19 @@ def bump_currents(bumps, feeds, current_path, half_width, pitch):
         for row in rows:
             if len(row) != 7:
                 raise Miss(f"{current_path}: unparsed line {','.join(row)}")
-            current = abs(float(row[6]))
-            one = pinned(row[0], float(row[1]), float(row[2]))
-            other = pinned(row[3], float(row[4]), float(row[5]))
-            if one is not None and other is not None:
-                if one == other:
-                    inside = max(inside, current)
-            elif one is not None or other is not None:
-                amps[one if one is not None else other] += current
-    if inside > PINNED_AMPS:
-        raise Miss(f"{current_path}: {inside:.3g} A flows inside a feed, so its nodes are not all held")
+            one = under(float(row[1]), float(row[2])) if row[0] == "M9" else None
+            other = under(float(row[4]), float(row[5])) if row[3] == "M9" else None
+            if one is not None and other is None:
+                amps[one] += abs(float(row[6]))
+            elif other is not None and one is None:
+                amps[other] += abs(float(row[6]))
     if min(amps) <= 0.0:
         raise Miss(f"{current_path}: a bump carries no current")
     return amps
 
 
 def bump_table(bump_path, feed_path, settings_path, current_paths):
-    half_width = read_strap_width(settings_path) / 2
+    half_pad = read_setting(settings_path, "bump_pad") / 2
     feeds = read_feeds(feed_path)
     bumps = list(csv.DictReader(open(bump_path)))
     if not bumps:
@@ -194,8 +174,8 @@ def bump_table(bump_path, feed_path, settings_path, current_paths):
     totals = {}
     for net, current_path in zip(("VDD", "VSS"), current_paths):
         mine = [bump for bump in bumps if bump["net"] == net]
-        amps = bump_currents([(float(bump["strap_x"]), float(bump["bump_y"])) for bump in mine],
-                             feeds[net], current_path, half_width, pitch)
+        amps = bump_currents([(float(bump["bump_x"]), float(bump["bump_y"])) for bump in mine],
+                             feeds[net], current_path, half_pad)
         for bump, current in zip(mine, amps):
             map_cells[(float(bump["bump_x"]), float(bump["bump_y"]))] = f"{net} {current * 1e3:.1f}"
         totals[net] = (len(mine), sum(amps), min(amps), max(amps))
