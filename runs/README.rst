@@ -195,6 +195,46 @@ top's area of runs p2 and p3 was not kept.
      - 0
      - 4,436
      - `Closure, first pass <r4-closure-first-pass.rst>`_
+   * - r5
+     - nae_stripe
+     - routed, sign-off
+     - +14.0
+     - 0.0
+     - +10.3
+     - not kept
+     - 0
+     - 7,232
+     - `Closure, second pass <r6-closure-second-pass.rst>`_
+   * - r5
+     - nae_top
+     - routed (trial)
+     - +15.9
+     - 0.0
+     - +7.0
+     - not kept
+     - 60
+     - not kept
+     - `Closure, second pass <r6-closure-second-pass.rst>`_
+   * - r6
+     - nae_stripe
+     - routed, sign-off
+     - +10.4
+     - 0.0
+     - +10.3
+     - 8
+     - 0
+     - 7,218
+     - `Closure, second pass <r6-closure-second-pass.rst>`_
+   * - r6 t4
+     - nae_top
+     - routed, whole sign-off
+     - +15.3
+     - 0.0
+     - +5.2
+     - 337
+     - 0
+     - 4,335
+     - `Closure, second pass <r6-closure-second-pass.rst>`_
    * - hm
      - nae_top
      - r3 layouts, models against flat
