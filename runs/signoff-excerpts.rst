@@ -1,6 +1,113 @@
 Sign-off excerpts
 =================
 
+Short excerpts of the sign-off runs on the layouts of run r6 (the stripe at commit
+``ef2544e``, the top at ``25807e4``): ``nae_stripe-r6`` and ``nae_top-t4`` whole, and
+``nae_top-t5`` with ``--only power,ir,levels``. The check lines are as printed, in the
+order the checks ended; notes are left out except where they qualify a result, and long
+failure lines are cut. The excerpts of run r3's runs follow.
+
+Stripe, ``nae_stripe-r6`` (44 minutes on 6 cores)::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 40 s
+    PASS  grid         7 of 7 items passed, 52 s
+    PASS  size         2 of 2 items passed, 64 s
+    PASS  structure    6 of 6 items passed, 70 s
+    PASS  design       14 of 14 items passed, 71 s
+    PASS  lvs          7 of 7 items passed, 227 s
+    PASS  equiv        6 of 6 items passed, 375 s
+    PASS  crossings    4 of 4 items passed, 478 s
+    PASS  macros       7 of 7 items passed, 534 s
+    PASS  bench        13 of 13 items passed, 1074 s
+    PASS  parasitics   3 of 3 items passed, 1205 s
+    PASS  electrical   19 of 19 items passed, 1205 s
+    PASS  slack        54 of 54 items passed, 1210 s
+    PASS  corners      14 of 14 items passed, 1210 s
+    PASS  coverage     3 of 3 items passed, 1234 s
+    PASS  rtl          7 of 7 items passed, 1318 s
+    PASS  power        3 of 3 items passed, 1566 s
+    PASS  routing      6 of 6 items passed, 1784 s
+    PASS  ir           2 of 2 items passed, 2086 s
+    PASS  exceptions   3 of 3 items passed, 2306 s
+    PASS  constrained  26 of 26 items passed, 2307 s
+    PASS  clocks       15 of 15 items passed, 2307 s
+    PASS  sdc          29 of 29 items passed, 2308 s
+    PASS  drc          3 of 3 items passed, 2397 s
+            note: the deck ran on 37 of the die's 182 windows; --seed draws others
+    PASS  gatesim      20 of 20 items passed, 2460 s
+    PASS  mutants      2 of 2 items passed, 2650 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS nae_stripe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Top, ``nae_top-t4`` (74 minutes on 8 cores)::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 63 s
+    PASS  structure    6 of 6 items passed, 68 s
+    PASS  design       14 of 14 items passed, 70 s
+    PASS  placement    4 of 4 items passed, 197 s
+    PASS  equiv        6 of 6 items passed, 246 s
+    PASS  crossings    8 of 8 items passed, 255 s
+    PASS  parasitics   3 of 3 items passed, 477 s
+    PASS  rtl          6 of 6 items passed, 496 s
+    PASS  bench        15 of 15 items passed, 498 s
+    FAIL  electrical   15 of 19 items passed, 498 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: pix_rst_n
+            fail slew/func/SS: 1 pins over; worst rebuffer14201/A 0.3255 ns (at most 0.32) [open: test_mode: 48 pins over at SS, worst 2.53 ns against 0.3
+            fail slew/shift/SS: 1 pins over; worst rebuffer14201/A 0.3255 ns (at most 0.32) [open: test_mode: 48 pins over at SS, worst 2.53 ns against 0.
+            fail slew/capture/SS: 1 pins over; worst rebuffer14201/A 0.3255 ns (at most 0.32) [open: test_mode: 48 pins over at SS, worst 2.53 ns against 
+    FAIL  slack        53 of 54 items passed, 502 s
+            fail setup/func/SS: -0.003925 ns (at least 0), pix_in[247] to u_passthru.stage1_reg[247]$_DFF_P_/D; 3 of 12300 endpoints miss, by 0.009784 ns 
+    PASS  corners      14 of 14 items passed, 503 s
+    PASS  coverage     3 of 3 items passed, 751 s
+    PASS  power        5 of 5 items passed, 820 s
+    PASS  grid         7 of 7 items passed, 844 s
+    PASS  macros       7 of 7 items passed, 899 s
+    PASS  lvs          7 of 7 items passed, 974 s
+    PASS  gatesim      20 of 20 items passed, 985 s
+    PASS  routing      6 of 6 items passed, 1365 s
+    PASS  ir           2 of 2 items passed, 1896 s
+    PASS  clocks       18 of 18 items passed, 2372 s
+    PASS  exceptions   3 of 3 items passed, 2372 s
+    PASS  constrained  26 of 26 items passed, 2372 s
+    PASS  sdc          31 of 31 items passed, 2377 s
+    PASS  mutants      2 of 2 items passed, 3135 s
+    PASS  drc          3 of 3 items passed, 4435 s
+            note: the deck ran on 410 of the die's 2048 windows; --seed draws others
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail nae_stripe: no run of its own has judged this GDS; see 'signoff help levels'
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    FAIL  record       15 of 19 items passed, 0 s
+            fail cell_area_um2: 4334.7, recorded as 4508.7 (within 90.2)
+            fail power_mw: 24.054, recorded as 501 (within 10)
+            fail setup_slack_ns: -0.003925, recorded as -0.018415 (within 0.0136)
+            fail wire_length_um: 5.9327e+05, recorded as 6.0936e+05 (within 1.22e+04)
+    SIGNOFF FAIL nae_top (not signed off): 26 passed; failed: slack, electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+Top, ``nae_top-t5`` (power, ir and levels, with the stripe's run in the build folder)::
+
+    PASS  power        5 of 5 items passed, 192 s
+            note: each nae_stripe counts with the 59.35 mW of its own run
+    FAIL  ir           0 of 2 items passed, 1052 s
+            fail drop/VDD: 2.1729 % (at most 1.6), 15.2 mV at u_stripe1 (255.312, 221.48)
+            fail drop/VSS: 2.1701 % (at most 1.6), 15.2 mV at u_stripe0 (107.136, 221.48)
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF FAIL nae_top (not signed off): 2 passed; failed: ir; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, goals, faults, record
+
+Run r3
+------
+
 Short excerpts of the whole sign-off runs of run r3, on the layouts that commit ``8ce911e``
 builds: ``nae_stripe-r3`` and ``nae_top-t2``, both with ``--record``. Notes are left out
 except where they qualify a result.
