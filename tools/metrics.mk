@@ -51,6 +51,6 @@ METRICS_CASES := $(METRICS_DIR)/cases
 $(METRICS_CASES)/period/session.done: $(METRICS_CASES)/period/nae_top.func.sdc $(FLAT_LAYOUT) $(FLAT_SCRIPT)
 	$(call flat_session,$(@D),func,SS,SDC=$<)
 
-# The top's parasitics still join the moved clock pin to its old net (warnings 1647 and 1654).
+# The top's parasitics still join the moved clock pin to its old net (warning 1651).
 $(METRICS_CASES)/clock_moved/session.done: $(METRICS_CASES)/clock_moved/nae_top.v $(FLAT_LAYOUT) $(FLAT_SCRIPT)
-	$(call flat_session,$(@D),shift,SS,TOP_NETLIST=$<,1647 1654)
+	$(call flat_session,$(@D),shift,SS,TOP_NETLIST=$<,1651)
