@@ -169,6 +169,14 @@ since the gates' clock arcs are the same. The pin table of the integration notes
 failed once the engine's M9 straps became pins, and now leaves the supply pins out of the
 count.
 
+Rebuild
+-------
+
+A run of ``.ci/run`` on a fresh clone of commit ``7fe6e06`` passed 23 of 23 checks in 24
+minutes, and its flow rebuilt both levels to routed DEFs byte for byte equal to those that
+runs ``nae_stripe-r6`` and ``nae_top-t4`` judged (+10.4 / +10.3 ps and +15.3 / +5.2 ps).
+The GDS files differ from run to run only in the write times in their headers.
+
 Not run in this pass
 --------------------
 
