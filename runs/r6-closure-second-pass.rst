@@ -169,6 +169,16 @@ since the gates' clock arcs are the same. The pin table of the integration notes
 failed once the engine's M9 straps became pins, and now leaves the supply pins out of the
 count.
 
+Hand-off
+--------
+
+``make handoff`` built the integrator's set from the r6 layouts: 36 files and a manifest,
+which names commit ``d0af2be`` marked as modified, since the layout pictures were being
+replaced in the checkout at the time. ``make handoff-checks`` passes: the engine's
+abstract has its supply pins on M9 alone, each level's three timing models come from one
+corner each and an SDC without a driving cell, and the written constraints agree with the
+committed ones at every port within 0.0001 ps. It was not run from a clean checkout.
+
 Rebuild
 -------
 
