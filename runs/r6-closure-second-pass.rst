@@ -169,6 +169,12 @@ since the gates' clock arcs are the same. The pin table of the integration notes
 failed once the engine's M9 straps became pins, and now leaves the supply pins out of the
 count.
 
+``make physical-checks-cases`` was run again with the changed sessions, and every bad case
+failed on its own miss: a tighter period (-167.1 ps), a clock-path slew limit, a missing
+session, a moved group target and a stripe clock pin moved to another group. The moved-pin
+case's session warns 1651 in OpenROAD's timer, where the layout tool's warned 1647 and
+1654, so its allowed warning changed with it.
+
 Hand-off
 --------
 
