@@ -37,6 +37,11 @@ The estimate read 4.6% where sign-off read 8.0% on the earlier grid. Sign-off ru
 new grid reads 0.66% on VDD (4.61 mV, at a clock buffer at (476.0, 42.4)) and 0.49% on VSS, against 1.6%: the estimate read low by a factor near 1.7 on the
 earlier grid and close to right on this one. The pending row of the top's drop is removed.
 
+Correction, from run r6: run t3 counted no power in the stripes, because the top's build
+folder held no run of the stripe for its ``levels`` check, so its 0.66% is the drop of the
+top's own 24 mW. With the stripes' power counted the drop is 2.17% (partial run
+``nae_top-t5`` on run r6), and the row is pending again.
+
 The shift drop check now sets the same sheet resistances as the estimate. It had given M8
 and M9 per-micron figures, far below the extraction rules' 0.401 ohm per square, so its
 top figure of run r3 (2.06%) read low as well. It was not run again in this pass.
