@@ -169,7 +169,6 @@ def bump_table(bump_path, feed_path, settings_path, current_paths):
         raise Miss(f"{bump_path}: no bumps")
     xs = sorted({float(bump["bump_x"]) for bump in bumps})
     ys = sorted({float(bump["bump_y"]) for bump in bumps}, reverse=True)
-    pitch = xs[1] - xs[0]
     map_cells = {}
     totals = {}
     for net, current_path in zip(("VDD", "VSS"), current_paths):

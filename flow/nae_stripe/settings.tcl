@@ -18,7 +18,7 @@ set pin_layer_horizontal M4
 # POWER GRID
 set rail_width 0.018
 set m5_strap_width 0.216
-set m5_strap_pitch 3.456                 ;# each rail meets a via stack every 1.728 um; at 4.32 the rails' dead ends beside the macros dropped 0.85%
+set m5_strap_pitch 3.456                 ;# each rail meets a via stack of its net every 3.456 um; at 4.32 the rails' dead ends beside the macros dropped 0.85%
 set m6_strap_width 0.288
 set m6_strap_pitch 4.32
 set macro_pad_length 0.528              ;# V4 pads on the macros' M4 bars, past M4.W.3's 481 nm reach
