@@ -81,10 +81,11 @@ Router markers             0              60             0
 Sign-off setup func SS     -12.7 ps       not run        -3.9 ps
 Sign-off hold shift FF     -9.4 ps        not run        met
 Slew over (func SS)        48 pins        not run        1 pin
-Drop VDD / VSS             0.66 / 0.49%   not run        0.60 / 0.56%
+Drop, no stripe power      0.66 / 0.49%   not run        0.60 / 0.56%
 ========================== ============== ============== =============
 
-The whole sign-off of run t4 fails on three items:
+The whole sign-off of run t4 fails on three items of the layout, and on ``levels`` and
+``record`` for the reasons given below:
 
 ::
 
