@@ -1,5 +1,5 @@
 # BUMP ARRAY
-# Bumps alternate VDD and VSS on a square array centred on the outline. Each bump's pad feeds every M9 strap
+# Bumps alternate VDD and VSS on a square array over the outline. Each bump's pad feeds every M9 strap
 # of its net that lies wholly under it, over the pad's height, and these feed points are the supply sources
 # for the drop analysis.
 set block [ord::get_db_block]
@@ -25,7 +25,26 @@ foreach net_name {VDD VSS} {
 
 set columns [expr {int(floor($die_width / $bump_pitch))}]
 set rows [expr {int(floor($die_height / $bump_pitch))}]
-set x0 [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
+# The sign-off's drop analysis draws each stripe's current along the stripe's centre line, so the bump columns
+# stand as near the four centre lines as the pitch allows, with every pad on the die.
+set phases {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "nae_stripe"} {
+    set box [$inst getBBox]
+    lappend phases [expr {fmod(([$box xMin] + [$box xMax]) / 2000.0, $bump_pitch)}]
+  }
+}
+set phases [lsort -real $phases]
+if {[lindex $phases end] - [lindex $phases 0] > $bump_pad / 2} {
+  error "BUMPS: the stripes' centre lines stand at phases $phases of the bump pitch, too far apart for one column each"
+}
+set x0 [expr {([lindex $phases 0] + [lindex $phases end]) / 2}]
+while {$x0 < $bump_pad / 2} {
+  set x0 [expr {$x0 + $bump_pitch}]
+}
+if {$x0 + ($columns - 1) * $bump_pitch + $bump_pad / 2 > $die_width} {
+  error "BUMPS: $columns columns from $x0 um do not fit on the die"
+}
 set y0 [expr {($die_height - ($rows - 1) * $bump_pitch) / 2}]
 set reach [expr {($bump_pad - $upper_strap_width) / 2}]
 set feed_step 1.0

@@ -14,8 +14,29 @@ add_pdn_stripe -grid top -layer M5 -width $m5_strap_width \
   -spacing [expr {$m5_strap_pitch / 2 - $m5_strap_width}] -pitch $m5_strap_pitch -offset 1.0
 add_pdn_stripe -grid top -layer M6 -width $m6_strap_width \
   -spacing [expr {$m6_strap_pitch / 2 - $m6_strap_width}] -pitch $m6_strap_pitch -offset 1.0
+# The sign-off's drop analysis draws each supply pin of a stripe at the stripe's centre line, so every M6 pin
+# meets its net's M7 strap there: the M7 pairs repeat with the column pitch and stand astride each centre line.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set centres {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "nae_stripe"} {
+    set box [$inst getBBox]
+    lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+  }
+}
+set centres [lsort -real -unique $centres]
+if {[llength $centres] != 4} {
+  error "PDN: the stripes stand in [llength $centres] columns, not 4"
+}
+set m7_strap_pitch [expr {([lindex $centres end] - [lindex $centres 0]) / 3.0 / $m7_pairs_per_column}]
+set core_x [expr {[[$block getCoreArea] xMin] / double($units)}]
+set pair_gap [expr {$m7_strap_width + $m7_pair_spacing}]
+set m7_offset [expr {fmod([lindex $centres 0] - $pair_gap / 2 - $core_x, $m7_strap_pitch)}]
+puts [format "PDN: M7 pairs every %.3f um, first strap at %.3f um from the core's edge, stripe centres %s" \
+  $m7_strap_pitch $m7_offset $centres]
 add_pdn_stripe -grid top -layer M7 -width $m7_strap_width \
-  -spacing [expr {$m7_strap_pitch / 2 - $m7_strap_width}] -pitch $m7_strap_pitch -offset 2.0
+  -spacing $m7_pair_spacing -pitch $m7_strap_pitch -offset $m7_offset
 add_pdn_stripe -grid top -layer M8 -width $upper_strap_width \
   -spacing [expr {$upper_strap_pitch / 2 - $upper_strap_width}] -pitch $upper_strap_pitch -offset 1.0
 # The M9 straps are the engine's supply pins. Every bump pad covers at least two straps of its net.

@@ -28,7 +28,8 @@ set m5_strap_pitch 4.32
 set m6_strap_width 0.288
 set m6_strap_pitch 4.32
 set m7_strap_width 0.544
-set m7_strap_pitch 10.88                ;# a VDD and a VSS strap, 10% of M7
+set m7_pair_spacing 0.2                 ;# a VDD and a VSS strap side by side, astride each stripe column's centre line
+set m7_pairs_per_column 14             ;# pairs in one column pitch (148.176 um): 10.584 um apart, 10.3% of M7
 set upper_strap_width 1.96              ;# M8 and M9 carry power only: 65% of each, VDD and VSS in turn
 set upper_strap_pitch 6.0
 set bump_pitch 50.0
