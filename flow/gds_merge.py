@@ -81,5 +81,9 @@ if unexpected:
 for index in list(layout.each_top_cell()):
     if index != top.cell_index():
         layout.delete_cell_rec(index)
-layout.write(args.out)
+# The file carries no time of writing, so the same layout gives the same bytes and a level's sign-off, which
+# knows a layout by its hash, stays valid when the layout is rebuilt.
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(args.out, save)
 print(f"GDS: {args.out} with {len(filled)} cell layouts merged, top cell {top.name}")
