@@ -58,6 +58,7 @@ repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_R/H
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+buffer_bare_ports
 
 # LEGAL PLACEMENT
 detailed_placement
@@ -67,7 +68,7 @@ check_placement -verbose
 # TIMING
 estimate_parasitics -placement
 report_stage 5_place
-report_control_slews 5_place
+report_control_slews 5_place placement
 report_scan_enable
 save_stage 5_place
 write_def $build_dir/5_place.def

@@ -61,6 +61,7 @@ repair_control_slews
 # Hold waits for the global routes, where the tree is evened out on its real wires, because buffers added for a
 # skew that the routes then remove are never taken out again.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+buffer_bare_ports
 detailed_placement
 check_placement -verbose
 

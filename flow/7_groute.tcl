@@ -19,6 +19,7 @@ report_clock_skew > $report_dir/7_groute.skew.rpt
 estimate_parasitics -global_routing
 report_stage 7_groute_before_repair
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
+buffer_bare_ports
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $report_dir/7_groute.congestion.rpt
@@ -27,5 +28,5 @@ global_route -congestion_report_file $report_dir/7_groute.congestion.rpt
 estimate_parasitics -global_routing
 report_stage 7_groute
 report_hold 7_groute
-report_control_slews 7_groute
+report_control_slews 7_groute global_routing
 save_stage 7_groute

@@ -18,9 +18,13 @@ set routed_margin 0
 if {[info exists routed_setup_margin]} {
   set routed_margin $routed_setup_margin
 }
+set design_args [list -case_ports]
+if {[info exists routed_slew_margin]} {
+  lappend design_args -slew_margin $routed_slew_margin
+}
 repair_routed_timing -rounds 3 -setup_margin $routed_margin -hold_margin [expr {$hold_margin / 2.0}] \
   -extract_args [list -ext_model_file $extraction_rules] \
-  -design_args [list -case_ports] -route_args [list -bottom_routing_layer M2 -top_routing_layer $routing_layer_max]
+  -design_args $design_args -route_args [list -bottom_routing_layer M2 -top_routing_layer $routing_layer_max]
 
 # ECO
 # A narrow miss that the routed repair leaves gets a second pass on the routed database, which takes every gain,
@@ -32,8 +36,10 @@ puts [format "ROUTED REPAIR: setup %.1f ps, hold %.1f ps" $routed_setup $routed_
 if {$routed_setup < 0 || $routed_hold < 0} {
   repair_routed_timing -rounds 2 -more_rounds -all_gains -setup_margin [expr {$routed_margin + 2}] -hold_margin [expr {$hold_margin / 2.0}] \
     -extract_args [list -ext_model_file $extraction_rules] \
-    -design_args [list -case_ports] -route_args [list -bottom_routing_layer M2 -top_routing_layer $routing_layer_max]
+    -design_args $design_args -route_args [list -bottom_routing_layer M2 -top_routing_layer $routing_layer_max]
 }
+
+buffer_bare_ports 0
 
 # FILL
 filler_placement $fill_cells

@@ -95,6 +95,14 @@ proc read_func_constraints {} {
   set_wire_rc -clock -layer M5
   set_timing_derate -early 0.95
   set_timing_derate -late 1.05
+  # A session with two corners takes another register as a port budget's reference than the sign-off, which
+  # runs one corner at a time, so repair gets more setup uncertainty on the clocks where that was seen to count.
+  global flow_setup_uncertainty
+  if {[info exists flow_setup_uncertainty]} {
+    dict for {clock uncertainty} $flow_setup_uncertainty {
+      set_clock_uncertainty -setup $uncertainty [get_clocks $clock]
+    }
+  }
 }
 
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
@@ -123,32 +131,135 @@ proc allow_delay_cells {} {
 }
 
 # CONTROL NET SLEWS
-# The timer gives nets under case analysis no transition, so repair leaves the constant control nets' slews alone.
-# Their case analysis is lifted while the slews are repaired, and set again for timing.
+# The timer gives nets under case analysis no transition, and the wire estimate skips them, so repair leaves the
+# constant control nets' slews alone. Their case analysis is lifted and their wires estimated while the slews are
+# repaired or reported, and the case analysis is set again for timing. Later timing repair sizes the cells of
+# constant nets for area, and had made delay cells of the control trees' buffers, so the trees' buffers and
+# inverters are kept from then on. The scan output drivers are kept cells, and repair leaves the nets into them
+# alone, so they are released while the slews are repaired.
+proc lift_control_cases {parasitics} {
+  global control_ports
+  unset_case_analysis [get_ports $control_ports]
+  if {$parasitics ne ""} {
+    estimate_parasitics -$parasitics
+  }
+}
+
+# The buffers and inverters that the control ports reach through buffers and inverters alone.
+proc control_tree_cells {} {
+  global control_ports
+  set block [ord::get_db_block]
+  set nets [lmap port $control_ports {[$block findBTerm $port] getNet}]
+  set cells {}
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [dict exists $seen $inst]} {
+        continue
+      }
+      dict set seen $inst 1
+      set name [$inst getName]
+      if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+          || [string match *u_phase_drive* $name] || [string match *u_select_inv* $name]} {
+        continue
+      }
+      lappend cells $inst
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $cells
+}
+
 proc repair_control_slews {} {
   global control_ports control_slew_margin
   if {![info exists control_ports]} {
     return
   }
-  set ports [get_ports $control_ports]
-  unset_case_analysis $ports
+  set drivers {}
+  for {set chain 0} {[set driver [[ord::get_db_block] findInst scan_driver_$chain]] ne "NULL"} {incr chain} {
+    lappend drivers $driver
+  }
+  foreach inst [concat [control_tree_cells] $drivers] {
+    $inst setDoNotTouch 0
+  }
+  lift_control_cases placement
   repair_design -slew_margin $control_slew_margin -cap_margin $control_slew_margin
-  set_case_analysis 0 $ports
+  set_case_analysis 0 [get_ports $control_ports]
+  set kept [control_tree_cells]
+  foreach inst [concat $kept $drivers] {
+    $inst setDoNotTouch 1
+  }
+  puts "CONTROL TREES: [llength $kept] buffers and inverters kept"
 }
 
-proc report_control_slews {name} {
+proc report_control_slews {name {parasitics ""}} {
   global control_ports report_dir
   if {![info exists control_ports]} {
     return
   }
-  set ports [get_ports $control_ports]
-  unset_case_analysis $ports
+  lift_control_cases $parasitics
   report_check_types -max_slew -max_capacitance -violators -digits 1 > $report_dir/$name.slew.rpt
-  set_case_analysis 0 $ports
+  set_case_analysis 0 [get_ports $control_ports]
   set file [open $report_dir/$name.slew.rpt]
   set over [regexp -all -line {VIOLATED} [read $file]]
   close $file
   puts "[string toupper $name]: $over slew and capacitance limits over with the control ports free"
+}
+
+# PORT BUFFERS
+# Setup repair takes out buffers that it finds of no use, a port's own buffer too, and the port then meets logic
+# directly. After each repair, an input port that meets logic gets a buffer again, next to the port. The clock
+# ports are left to the tree.
+proc buffer_bare_ports {{repair 1}} {
+  global port_buffer
+  if {![info exists port_buffer]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}
+        || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set bare {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend bare [get_pins [$iterm getName]]
+      }
+    }
+    if {![llength $bare]} {
+      continue
+    }
+    incr added
+    if {!$repair} {
+      puts "PORT BUFFERS: [$bterm getName] meets logic"
+      continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+    set name port_buffer_[$bterm getId]
+    for {set copy 1} {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {incr copy} {
+      set name port_buffer_[$bterm getId]_$copy
+    }
+    insert_buffer -buffer_cell $port_buffer -load_pins $bare -location $location -buffer_name $name -net_name $name
+  }
+  puts "PORT BUFFERS: $added input ports [expr {$repair ? {buffered again} : {meet logic}}]"
 }
 
 proc tree_built {name} {

@@ -1,4 +1,6 @@
 source flow/common.tcl
+# The views carry the constraints alone, without the flow's margins.
+set flow_setup_uncertainty {}
 set stage $::env(STAGE)
 set sdc_func $build_dir/views.sdc
 load_stage $stage

@@ -48,11 +48,13 @@ set scan_out_driver BUFx4f_ASAP7_75t_SL
 
 # PLACEMENT
 set output_buffer BUFx2_ASAP7_75t_R
+set port_buffer BUFx2_ASAP7_75t_R          ;# an input port that setup repair leaves bare gets one again (pix_rst_n)
 set kept_load_ports {test_mode scan_en}   ;# the clock multiplexers' selects are kept cells
 set kept_load_buffer BUFx4f_ASAP7_75t_R
 set control_ports {test_mode scan_en}     ;# constant in func, repaired for slew with their case analysis lifted
 set control_slew_margin 20               ;# percent, for the gap to the sign-off's extraction
 set setup_margin 5
+set flow_setup_uncertainty {pix_clk 50}  ;# 25 ps of the constraints and 25 more: at SS the flow's pixel reference register read 29 ps early
 set signal_wire_layer M6               ;# top nets are long and leave the rows for M4 to M7
 set routing_layers M2-M7
 set routing_layer_max M7
@@ -72,5 +74,6 @@ set shift_delay_buffers {4 4 3 0}        ;# per group, between the shift clock g
 set route_adjustments {M2 0.3 M3 0.2}
 set route_time_limit 3600
 set routed_setup_margin 15               ;# the sign-off's extraction reads the top's long nets up to 13 ps slower
+set routed_slew_margin 5                 ;# percent; the sign-off's extraction read one routed data net 1.7% over the limit
 set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}   ;# each threshold implant has its own
 set clock_routing_layers M4-M7                ;# long clock wires stay on the layers that the tree was built for
