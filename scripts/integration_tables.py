@@ -128,19 +128,38 @@ def read_feeds(path):
     return feeds
 
 
-def bump_currents(bumps, feeds, current_path, half_pad):
+SUPPLY_VOLTS = 0.7
+
+
+def bump_currents(bumps, feeds, current_path, half_pad, half_strap):
     # Every feed point lies on a strap under the pad of one bump.
-    def under(x, y):
+    def pad_of(x, y):
         for number, (bump_x, bump_y) in enumerate(bumps):
             if abs(x - bump_x) <= half_pad + 1e-4 and abs(y - bump_y) <= half_pad + 1e-4:
                 return number
         return None
 
-    if any(under(x, y) is None for x, y in feeds):
-        raise Miss(f"{current_path}: a feed point lies under no bump pad")
+    fed = {}
+    reach = {}
+    for x, y in feeds:
+        number = pad_of(x, y)
+        if number is None:
+            raise Miss(f"{current_path}: a feed point lies under no bump pad")
+        fed.setdefault(number, set()).add(x)
+        low, high = reach.get(number, (y, y))
+        reach[number] = (min(low, y - half_strap), max(high, y + half_strap))
 
-    # The table gives magnitudes only. A bump's current is what leaves the M9 under its pad, along the straps and
-    # down the vias, since the pads draw from no other region and each other's straps never meet.
+    # The fed stretch of each strap is held at the supply, so every resistor that leaves it carries current
+    # away from the bump: along the strap past the pad's edge, or down a via.
+    def source_of(layer, x, y):
+        if layer != "M9":
+            return None
+        for candidate in fed:
+            on_strap = any(abs(x - strap_x) <= half_strap + 1e-4 for strap_x in fed[candidate])
+            if on_strap and reach[candidate][0] - 1e-4 <= y <= reach[candidate][1] + 1e-4:
+                return candidate
+        return None
+
     amps = [0.0] * len(bumps)
     with open(current_path) as table:
         rows = csv.reader(table)
@@ -150,8 +169,8 @@ def bump_currents(bumps, feeds, current_path, half_pad):
         for row in rows:
             if len(row) != 7:
                 raise Miss(f"{current_path}: unparsed line {','.join(row)}")
-            one = under(float(row[1]), float(row[2])) if row[0] == "M9" else None
-            other = under(float(row[4]), float(row[5])) if row[3] == "M9" else None
+            one = source_of(row[0], float(row[1]), float(row[2]))
+            other = source_of(row[3], float(row[4]), float(row[5]))
             if one is not None and other is None:
                 amps[one] += abs(float(row[6]))
             elif other is not None and one is None:
@@ -163,6 +182,7 @@ def bump_currents(bumps, feeds, current_path, half_pad):
 
 def bump_table(bump_path, feed_path, settings_path, current_paths):
     half_pad = read_setting(settings_path, "bump_pad") / 2
+    half_strap = read_setting(settings_path, "upper_strap_width") / 2
     feeds = read_feeds(feed_path)
     bumps = list(csv.DictReader(open(bump_path)))
     if not bumps:
@@ -174,10 +194,19 @@ def bump_table(bump_path, feed_path, settings_path, current_paths):
     for net, current_path in zip(("VDD", "VSS"), current_paths):
         mine = [bump for bump in bumps if bump["net"] == net]
         amps = bump_currents([(float(bump["bump_x"]), float(bump["bump_y"])) for bump in mine],
-                             feeds[net], current_path, half_pad)
+                             feeds[net], current_path, half_pad, half_strap)
         for bump, current in zip(mine, amps):
             map_cells[(float(bump["bump_x"]), float(bump["bump_y"]))] = f"{net} {current * 1e3:.1f}"
         totals[net] = (len(mine), sum(amps), min(amps), max(amps))
+        # The bumps together must carry what the analysis drew: its total power at the supply voltage.
+        log_path = re.sub(r"\.current\.csv$", ".log", current_path)
+        text = open(log_path).read()
+        power = re.search(r"Total power\s*:\s*(\S+) W", text)
+        if not power:
+            raise Miss(f"{log_path}: no total power")
+        drawn = float(power.group(1)) / SUPPLY_VOLTS
+        if abs(sum(amps) - drawn) > 0.02 * drawn:
+            raise Miss(f"{net}: the bumps carry {sum(amps) * 1e3:.1f} mA, and the analysis drew {drawn * 1e3:.1f} mA")
     header = ["y (um)"] + [f"{x:.1f}" for x in xs]
     rows = [[f"{y:.1f}"] + [map_cells.get((x, y), "") for x in xs] for y in ys]
     summary = "\n".join(
