@@ -503,46 +503,58 @@ accessed in every cycle counts 3 mW, pro rata.
 Top grid
 ~~~~~~~~
 
-We size the top's grid from the current it carries. The workload draws 501 mW, of which
-each stripe takes 59.6 mW, so the engine needs 716 mA at 0.7 V and each stripe 85 mA. The
-array holds 12 by 6 bumps, 36 of each net, so a bump carries 19.9 mA on average. The top's
+We size the top's grid from the current it carries. The workload draws 499 mW, of which
+each stripe takes 59.35 mW, so the engine needs 713 mA at 0.7 V and each stripe 85 mA. The
+array holds 12 by 6 bumps, 36 of each net, so a bump carries 19.8 mA on average. The top's
 limit of 1.6% is 11.2 mV at the simulated power. The sheet resistances are those of the
-extraction rules: 0.401 ohm per square on M7, M8 and M9, 8.2 ohm per cut on V6 and V7 and
-6.3 ohm on V8.
+extraction rules: 0.401 ohm per square on M7, M8 and M9, 0.38 on M6, 8.2 ohm per cut on V6
+and V7 and 6.3 ohm on V8.
 
+The sign-off's drop analysis sees a stripe only through its pins. It draws each M6 pin's
+share of the stripe's current at one point, on the stripe's vertical centre line, so the
+whole 85 mA of a stripe enters the top's grid along that line. This shapes the grid more
+than the layers' resistance does.
+
+- On the centre line each M6 pin carries 3 to 7 mA to its net's nearest M7 strap. A 0.288 um
+  pin has 1.3 ohm per um, so 3 mA drops 13 mV over 3.4 um and 1.5 mV over 0.372 um. So the
+  M7 straps come in VDD and VSS pairs, 0.2 um apart, that stand astride each stripe
+  column's centre line (0.372 um from it), repeating 14 times in the column pitch of
+  148.176 um (10.584 um, 10.3% of M7). The stripe outputs that cross a column on M7 take at most 707 of its 2,146
+  tracks (column 2, over the pass-through, in run r3), and the straps block 12%.
+- Each stripe meets the top at its M6 pins under every M7 strap of its net, through a V6
+  array at a 0.078 um cut pitch.
+- From the centre line the current spreads sideways in M8 to the M9 straps and along M9 to
+  the bumps. M8 and M9 carry only power, so they are as dense as the deck allows: straps of
+  1.96 um, VDD and VSS in turn at a 6.0 um pitch, which keeps the 1.0 um spacing that wide
+  metal needs, a sheet of 1.23 ohm per square for each net. The sideways path is short only
+  where a bump column lies near the centre line, so the bump array stands 9.5 um east of
+  centred on the outline, which puts every centre line within 2.7 um of a bump column
+  (54.4 um plus multiples of 50 um, against stripe centres at 107.1, 255.3, 403.5 and
+  551.7 um).
 - Bump pads are 24 um square, and each feeds every M9 strap of its net that lies wholly
   under it, three or four straps over the pad's 24 um.
-- M8 and M9 carry only power, so they are as dense as the deck allows: straps of 1.96 um,
-  VDD and VSS in turn at a 6.0 um pitch, which keeps the 1.0 um spacing that wide metal
-  needs. Each net then covers a third of each layer, a sheet of 1.23 ohm per square in
-  both directions. Current spreads from a pad of radius 12 um over the 40 um radius that a
-  bump of its net serves (the same-net bumps lie 50 by 100 um apart), which gives
-  I Rs / 2 pi (ln(40/12) - 1/2) = 2.7 mV in M9 and M8 together.
-- M7 over a stripe is 12.6 straps of each net (0.544 um at 10.88 um), 10% of the layer.
-  M8 crosses them every 6 um, so each M7 strap carries its 6.7 mA in short pieces and
-  drops under 0.3 mV. The stripe outputs that cross a column on M7 take at most 707 of
-  its 2,146 tracks (column 2, over the pass-through, in run r3), and the straps block
-  12%, so M7 stays at 10%.
-- Each stripe meets the top at 378 crossings of M7 and its M6 pins per net, 0.22 mA each
-  through a V6 array at a 0.078 um cut pitch, well under 0.1 mV.
 
-================================= ============ ============================
-Part of the path                  Budget       Estimate, workload power
-================================= ============ ============================
-Bump pad into M9 and M8            6.0 mV       2.8 mV VDD, 3.3 mV VSS
-V8 and V7                          1.0 mV       under 0.1 mV
-M7 over the stripes                1.5 mV       0.2 mV VDD, 0.3 mV VSS
-V6 onto the stripes' pins          0.5 mV       0.1 mV
-Rails and straps of the top's own  1.0 mV       0.8 mV VDD, 1.3 mV VSS
-Margin                             1.2 mV
-Total                              11.2 mV      4.3 mV VDD, 5.0 mV VSS
-================================= ============ ============================
+We measured the effect of each step by running the sign-off's drop analysis again by hand
+on the layout before placement, with the stripes at their sign-off power and the top's
+24 mW spread over its cells by area. Making M6 and V6 ideal took the drop of run t5's
+layout from 2.17% to 0.13%, which located the drop in the pins' run to M7.
 
-The estimates come from the project's own drop analysis of the top's grid (make
-grid-drop), which makes the layers ideal one after another from the bumps down to give
-each its share. On the earlier grid (M8 and M9 straps of 1.6 um at 25 um, one strap fed
-over 12 um under each bump) it read 4.6% where sign-off read 8.0%, so it reads low, and
-the sign-off run is the figure that counts (runs/README.rst).
+================================================ ============= =============
+Grid                                             VDD           VSS
+================================================ ============= =============
+Run r6: M7 pairs interleaved at 10.88 um         2.17%         2.17%
+M7 pairs astride the centre lines                1.32%         1.05%
+and bump columns on the centre lines             1.02%         1.02%
+================================================ ============= =============
+
+An M8 pitch equal to the stripes' M6 pin pitch (4.32 um), so that every pin lies under its
+net's M8 strap, gave 1.35% alone and 0.96% with the moved bumps. The gain was small against
+M8 straps of a new width next to the wide-metal spacing limit, so it was not kept.
+
+The project's own drop analysis of the top's grid (make grid-drop) runs in the layout tool
+and reads far lower than the sign-off's: 0.62% on run r6's layout, where sign-off read
+2.17%. It serves only to compare grids, and the sign-off run is the figure that counts
+(runs/README.rst).
 
 Budgets
 -------
