@@ -235,6 +235,36 @@ top's area of runs p2 and p3 was not kept.
      - 0
      - 4,335
      - `Closure, second pass <r6-closure-second-pass.rst>`_
+   * - r7
+     - nae_stripe
+     - routed, sign-off (same DEF as r6)
+     - +10.4
+     - 0.0
+     - +10.3
+     - 8
+     - 0
+     - 7,218
+     - `Closure, third pass <r7-closure-third-pass.rst>`_
+   * - r7 t6
+     - nae_top
+     - routed, partial sign-off
+     - +18.4
+     - 0.0
+     - +2.9
+     - 770
+     - 0
+     - 4,438
+     - `Closure, third pass <r7-closure-third-pass.rst>`_
+   * - r8 x1
+     - nae_top
+     - routed, partial sign-off
+     - +14.0
+     - 0.0
+     - +3.3
+     - 1,386
+     - 0
+     - 4,366
+     - `Closure, third pass <r7-closure-third-pass.rst>`_
    * - hm
      - nae_top
      - r3 layouts, models against flat

@@ -1,11 +1,62 @@
 Sign-off excerpts
 =================
 
-Short excerpts of the sign-off runs on the layouts of run r6 (the stripe at commit
-``ef2544e``, the top at ``25807e4``): ``nae_stripe-r6`` and ``nae_top-t4`` whole, and
-``nae_top-t5`` with ``--only power,ir,levels``. The check lines are as printed, in the
+Short excerpts of the sign-off runs, newest first. The check lines are as printed, in the
 order the checks ended; notes are left out except where they qualify a result, and long
-failure lines are cut. The excerpts of run r3's runs follow.
+failure lines are cut.
+
+Run r7 and r8
+-------------
+
+Stripe, ``nae_stripe-r7`` (43 minutes on 6 cores), on the stripe of runs r6 to r8, whose
+GDS carries no time of writing from this run on::
+
+    PASS  placement    4 of 4 items passed, 42 s
+    PASS  lvs          7 of 7 items passed, 224 s
+    PASS  electrical   19 of 19 items passed, 700 s
+    PASS  slack        54 of 54 items passed, 706 s
+    PASS  drc          3 of 3 items passed, 2210 s
+            note: the deck ran on 37 of the die's 182 windows; --seed draws others
+    PASS  ir           2 of 2 items passed, 2458 s
+    PASS  mutants      2 of 2 items passed, 2563 s
+    PASS  record       18 of 18 items passed, 0 s
+    figures: ... power_mw=59.352 period_ns=0.6779 setup_slack_ns=0.014401 hold_slack_ns=0.01029 ...
+    SIGNOFF PASS nae_stripe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Top, ``nae_top-t6`` (17 minutes on 8 cores, ``--only
+slack,electrical,ir,power,levels,placement,grid,routing``), on run r7. The failures are
+those of pending rows whose items now pass; the rows were removed::
+
+    PASS  placement    4 of 4 items passed, 78 s
+    FAIL  electrical   19 of 21 items passed, 343 s
+            fail pending/slew/*: nothing fails under the pending row nae_top:electrical:slew/*: remove the row
+            fail pending/port_buffers: nothing fails under the pending row nae_top:electrical:port_buffers: ...
+    FAIL  slack        54 of 55 items passed, 343 s
+            fail pending/setup/func/SS: nothing fails under the pending row nae_top:slack:setup/func/SS: ...
+    PASS  grid         7 of 7 items passed, 392 s
+    PASS  power        5 of 5 items passed, 403 s
+            note: each nae_stripe counts with the 59.35 mW of its own run
+    PASS  routing      6 of 6 items passed, 735 s
+    FAIL  ir           2 of 3 items passed, 992 s
+            fail pending/*: nothing fails under the pending row nae_top:ir: remove the row
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: ... power_mw=498.59 period_ns=0.6779 setup_slack_ns=0.001083 hold_slack_ns=0.002501
+
+The drop analysis of t6 read 1.03% on VDD and 1.02% on VSS (its VDD.log and VSS.log).
+
+Top, ``nae_top-x1`` (4 minutes on 8 cores, ``--only slack,electrical``), on run r8::
+
+    PASS  electrical   19 of 19 items passed, 254 s
+    PASS  slack        54 of 54 items passed, 255 s
+    figures: period_ns=0.6779 setup_slack_ns=0.008169 hold_slack_ns=0.006911
+    SIGNOFF PARTIAL nae_top (not signed off): 2 passed; not run: ...
+
+Run r6
+------
+
+The excerpts below are of the sign-off runs on the layouts of run r6 (the stripe at commit
+``ef2544e``, the top at ``25807e4``): ``nae_stripe-r6`` and ``nae_top-t4`` whole, and
+``nae_top-t5`` with ``--only power,ir,levels``.
 
 Stripe, ``nae_stripe-r6`` (44 minutes on 6 cores)::
 
