@@ -265,6 +265,26 @@ top's area of runs p2 and p3 was not kept.
      - 0
      - 4,366
      - `Closure, third pass <r7-closure-third-pass.rst>`_
+   * - 1.0
+     - nae_stripe
+     - release build, whole sign-off
+     - +10.4
+     - 0.0
+     - +10.3
+     - 8
+     - 0
+     - 7,218
+     - `Release 1.0 <release-1.0.rst>`_
+   * - 1.0
+     - nae_top
+     - release build, whole sign-off
+     - +14.0
+     - 0.0
+     - +3.3
+     - 1,386
+     - 0
+     - 4,366
+     - `Release 1.0 <release-1.0.rst>`_
    * - hm
      - nae_top
      - r3 layouts, models against flat
