@@ -85,8 +85,8 @@ and 1.02% on VSS, and the port skew 16.3 ps on the core clock and 12.7 ps on the
 at SS. The top's rows of ``runs/signoff.csv`` had been taken out after run t4, in the
 belief that the next whole run would write them; it does not, since only a run with
 ``--record`` writes the file. A run with ``--record --only`` of the checks that give the
-figures then wrote the rows, which were committed after the release. A whole run that
-compares with them was not made.
+figures was started at 04:47 and stopped unfinished at 05:36, when its exception audit had
+not ended, so the row is still missing.
 
 Own checks
 ----------
@@ -125,8 +125,8 @@ written SDC against the committed constraints at every port). The manifest lists
 Not run
 -------
 
-- A whole sign-off of the top after its figures were recorded, and ``signoff run --release``
-  at the top: the session ended first.
+- The recording of the top's figures, a whole sign-off of the top after it, and ``signoff
+  run --release`` at the top: the session ended first.
 - The sign-off drc windows that its runs do not draw: 1,638 of the top's 2,048 and 145 of
   the stripe's 182.
 - The comparison of the engine's timing models with flat timing was not made again on these
