@@ -9,7 +9,7 @@ judged, and the stripe's GDS has the hash that ``nae_stripe-r7`` signed off.
 
 The eight flat timing sessions, the scan shift simulations, the four-state reset
 simulations and the shift drop checks were also started by hand in the same checkout,
-while the sign-off runs went on, so that their figures were at hand sooner. The flat
+while the hand-off and the sign-off runs went on, so that their figures were at hand sooner. The flat
 sessions are files that ``make`` then found up to date, and the other checks ``make
 signoff`` ran again itself; the figures below are those of its own steps.
 
