@@ -295,6 +295,16 @@ top's area of runs p2 and p3 was not kept.
      - not run
      - not measured
      - `Hand-off models against flat timing <handoff-models.rst>`_
+   * - hm2
+     - nae_top
+     - release 1.0 layouts, models against flat
+     - +5.4 (flat func SS, router's timer)
+     - not run
+     - +10.7 (flat func FF)
+     - not run
+     - not run
+     - not measured
+     - `Hand-off models against flat timing <handoff-models.rst>`_
 
 Synthesis counts are in `Sizing <sizing.rst>`_, and excerpts of the partial sign-off runs
 in `Sign-off excerpts <signoff-excerpts.rst>`_.

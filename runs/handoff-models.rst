@@ -1,6 +1,57 @@
 Hand-off models against flat timing
 ===================================
 
+Release 1.0 layouts
+-------------------
+
+The comparison below was made again on the layouts of the release 1.0 build (commit
+``f583944``, built from a clean checkout), after that build's sign-off and hand-off had
+run: ``make handoff-models`` in that checkout, once in the router's timer and once in
+OpenROAD (``MODELS_TOOL=openroad MODELS_MODES=func``). The method is the one given for run
+r3 below. Slack in ps; the model is read in the router's timer, and the worst port is the
+same in the flat and the model session in every row.
+
+===== ====== ================ ===== ======= ====== ========== ======== ========== ==================
+Mode  Corner Path             Check Flat,   Model  Model less Flat,    Model less Worst flat port
+                                    router         flat       OpenROAD flat
+===== ====== ================ ===== ======= ====== ========== ======== ========== ==================
+func  SS     port to register setup 5.4     6.0    +0.6       6.0      0.0        query_tdata[10]
+func  SS     port to register hold  14.5    16.2   +1.7       14.5     +1.7       pix_in[10]
+func  SS     register to port setup 46.9    46.7   -0.2       47.1     -0.3       pix_out[191]
+func  SS     register to port hold  97.6    97.8   +0.2       97.4     +0.3       scan_out[6]
+func  FF     port to register setup 144.2   143.1  -1.1       144.0    -0.9       mbist_start
+func  FF     port to register hold  10.7    13.2   +2.6       10.7     +2.5       pix_in[18]
+func  FF     register to port setup 182.0   180.6  -1.4       182.0    -1.4       result_tdata[7]
+func  FF     register to port hold  52.8    53.2   +0.4       52.7     +0.6       scan_out[6]
+===== ====== ================ ===== ======= ====== ========== ======== ========== ==================
+
+Shift and capture, timed flat only (the models hold no data arc of ``scan_clk``): worst
+port-to-register setup 631.1 ps at SS and 656.9 ps at FF (``rst_n``), hold 45.7 ps at SS
+and 29.7 ps at FF (``value_tlast``), register-to-port setup 1,584.3 ps at SS and 2,162.2 ps
+at FF, hold 94.7 ps at SS and 48.5 ps at FF, the same in both modes.
+
+Findings on these layouts:
+
+- The two timers now agree on the flat worst figures to 0.6 ps (run r3: up to 18.5 ps, at
+  ``pix_in[29]`` hold at SS), and the model is optimistic by at most 2.6 ps
+  (``pix_in[18]`` hold at FF: 13.2 against 10.7 flat in both timers).
+- Port by port in func, leaving out the two resets, the model is within 3.9 ps of the
+  router's flat timing in setup (pessimistic; at most 0.6 ps optimistic) and within 3.6 ps
+  in hold. Against OpenROAD's flat timing, setup is again within 3.8 ps; hold differs by
+  -21.7 ps (``value_tlast`` at SS, model pessimistic) to +100.8 ps (``scan_out[121]`` at SS,
+  whose hold slack is 217.5 ps flat and 318.3 ps in the model).
+- The resets' ``set_max_delay -ignore_clock_latency`` bound is again not in the model:
+  ``rst_n`` reads 1,151.5 ps in the model against 631.1 ps flat at SS, ``pix_rst_n``
+  1,212.1 against 736.0.
+- Read without the constraints' cell derate, the model's register-to-port setup is 42.9 ps
+  better at SS than with it (89.6 against 46.7), so the integrator must keep the derate.
+
+Not compared on these layouts: the typical model, the stripe's models, the engine's
+internal paths, and shift and capture in OpenROAD.
+
+Run r3 layouts
+--------------
+
 The integrator times ``nae_top`` through its Liberty models, so we compared the engine's slow
 and fast models with flat timing of the routed layout at the ports. The layouts are those of
 run r3, both levels, whose stage stamps match the inputs of commit ``8ce911e`` and of every
@@ -10,7 +61,7 @@ corner, from the func constraints without driving cells. The sessions ran at com
 in OpenROAD, the sign-off's timer (``MODELS_TOOL=openroad MODELS_MODES=func``).
 
 Method
-------
+~~~~~~
 
 - Flat: the top's routed netlist with the stripe's routed netlist under ``u_stripe0`` to
   ``u_stripe7``, and the hand-off SPEF of each level.
@@ -24,7 +75,7 @@ Method
 - The model was also read with its own arcs not derated (``MODEL_DERATE=1.0``).
 
 Results
--------
+~~~~~~~
 
 Slack in ps. The worst port is the same in the flat and the model session in every row.
 
@@ -55,7 +106,7 @@ in the router's timer. In OpenROAD it reads the same slack to 0.1 ps, so the Ope
 difference is that model against OpenROAD's flat figure.
 
 Findings
---------
+~~~~~~~~
 
 - Within one timer the model holds: in the router's timer it stays within 1.7 ps of flat
   at every port class in func, at SS and FF.
@@ -80,7 +131,7 @@ Findings
   and need the netlist.
 
 Not checked
------------
+~~~~~~~~~~~
 
 The typical model, the stripe's models, the engine's internal paths and the shift and capture
 modes in OpenROAD were not compared here.

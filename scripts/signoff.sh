@@ -22,10 +22,11 @@ step flow_top make route-nae_top handoff
 
 # SIGN-OFF COMMAND, ONE LEVEL AT A TIME
 # Only SIGNOFF PASS signs a level off. An open run, with every miss pending, counts as a failure here. The
-# verdict is copied beside the run's folder, which must exist before the first run starts.
+# verdict is copied beside the run's folder, which must exist before the first run starts. SIGNOFF_FLAGS=--release
+# runs the release bars as well (nothing may be open).
 mkdir -p build/signoff
 for level in nae_stripe nae_top; do
-    step signoff_$level bash -c "signoff run signoff/$level.toml -j ${SIGNOFF_CORES:-8} --out build/signoff/$level | tee build/signoff/$level.out; grep -q '^SIGNOFF PASS' build/signoff/$level.out"
+    step signoff_$level bash -c "signoff run signoff/$level.toml ${SIGNOFF_FLAGS:-} -j ${SIGNOFF_CORES:-8} --out build/signoff/$level | tee build/signoff/$level.out; grep -q '^SIGNOFF PASS' build/signoff/$level.out"
 done
 
 # THE PROJECT'S OWN CHECKS
