@@ -5,6 +5,31 @@ Short excerpts of the sign-off runs, newest first. The check lines are as printe
 order the checks ended; notes are left out except where they qualify a result, and long
 failure lines are cut.
 
+Release 1.0 layouts, top record run
+-----------------------------------
+
+Top, ``nae_top-rec`` (48 minutes on 12 cores, whole run with ``--record``), on the top of
+the release 1.0 build (clean checkout of ``f583944``), which wrote the top's rows of
+``runs/signoff.csv``::
+
+    PASS  slack        54 of 54 items passed, 189 s
+            note: timed by the project's Liberty views as given, not flat: nae_stripe
+    PASS  ir           2 of 2 items passed, 1206 s
+    PASS  mutants      2 of 2 items passed, 1671 s
+    PASS  drc          3 of 3 items passed, 2621 s
+            note: the deck ran on 410 of the die's 2048 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    figures: ... synth_cells=16198 die_area_um2=1.9969e+05 cell_area_um2=4366.2 power_mw=498.7 period_ns=0.6779
+             setup_slack_ns=0.008169 hold_slack_ns=0.006911 timed_endpoints=38814 exceptions=20
+    SIGNOFF PASS nae_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Worst items: setup func SS +8.2 ps (``query_tdata[92]`` into the query skid buffer), hold
+func and shift FF +6.9 ps (pass-through scan path ``stage3_reg[63]`` to ``stage1_reg[81]``).
+The record check does not compare in a run that writes; the next whole run compares with
+these rows.
+
 Run r7 and r8
 -------------
 
