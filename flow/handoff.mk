@@ -33,8 +33,8 @@ define handoff_report
 endef
 
 # ENGINE ABSTRACT
-# The views' abstract gives the engine's supply pins every shape of its grid, M1 rails and vias included. The
-# integrator's abstract has them on the top grid layer alone.
+# The integrator's abstract has the engine's supply pins on the top grid layer alone, and every signal pin and
+# obstruction as in the views' abstract.
 build/nae_top/handoff/abstract.inputs: FORCE
 	$(call refresh_stamp,$@,flow/abstract.tcl flow/common.tcl flow/nae_top/settings.tcl,$(PNR_VERSION))
 
@@ -172,6 +172,12 @@ $(HANDOFF_CASES)/nae_top_fast.lib: build/nae_top/nae_top_slow.lib build/nae_top/
 	  -e "s/^\( *nom_voltage :\).*/$$(grep -m1 'nom_voltage' build/nae_top/nae_top_fast.lib)/" \
 	  -e "s/^\( *nom_temperature :\).*/$$(grep -m1 'nom_temperature' build/nae_top/nae_top_fast.lib)/" $< > $@
 
+# The integrator's abstract with one VDD shape moved from M9 to M8.
+$(HANDOFF_CASES)/nae_top.lef: build/nae_top/handoff/nae_top.lef
+	@mkdir -p $(@D)
+	awk '/^  PIN VDD$$/ {inside = 1} inside && !moved && /^ *LAYER M9 ;/ {sub(/M9/, "M8"); moved = 1} {print}' $< > $@
+	grep -q 'LAYER M8 ;' $@
+
 $(HANDOFF_CASES)/views.sdc: build/nae_top/views.sdc
 	@mkdir -p $(@D)
 	{ cat $<; echo 'set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]'; } > $@
@@ -195,9 +201,9 @@ CASE_VIEWS_RUN = $(PYTHON) scripts/check_views.py --level nae_top $(foreach corn
 case_stripe_pair = --pair nae_stripe.func.SS build/nae_stripe/handoff/check/func.SS.committed.txt \
   $(HANDOFF_CASES)/$1.written.txt $(HANDOFF_CASES)/$1.written.log
 
-handoff-cases: build/nae_top/nae_top.lef $(HANDOFF_CASES)/nae_top_fast.lib $(HANDOFF_CASES)/views.sdc \
+handoff-cases: $(HANDOFF_CASES)/nae_top.lef $(HANDOFF_CASES)/nae_top_fast.lib $(HANDOFF_CASES)/views.sdc \
   $(HANDOFF_CASES)/late.written.txt $(HANDOFF_CASES)/unknown.written.txt build/nae_stripe/handoff/check/func.SS.committed.txt
-	$(call handoff_bad_case,views_abstract,$(PYTHON) scripts/check_abstract.py --lef build/nae_top/nae_top.lef --layer M9,^abstract check: supply pin VDD has shapes off M9: .*MISS$$)
+	$(call handoff_bad_case,views_abstract,$(PYTHON) scripts/check_abstract.py --lef $(HANDOFF_CASES)/nae_top.lef --layer M9,^abstract check: supply pin VDD has shapes off M9: M8: MISS$$)
 	$(call handoff_bad_case,slow_fast_model,$(CASE_VIEWS_RUN) --lib fast=$(HANDOFF_CASES)/nae_top_fast.lib --sdc build/nae_top/views.sdc,^views check: fast clock-to-output .* as when one session loads several corners: MISS$$)
 	$(call handoff_bad_case,driving_cell,$(CASE_VIEWS_RUN) --lib fast=build/nae_top/nae_top_fast.lib --sdc $(HANDOFF_CASES)/views.sdc,^views check: .* sets a driving cell: .*MISS$$)
 	$(call handoff_bad_case,late_inputs,$(PYTHON) scripts/compare_slack.py $(call case_stripe_pair,late),^nae_stripe.func.SS input_register setup .*MISS$$)
