@@ -552,9 +552,11 @@ net's M8 strap, gave 1.35% alone and 0.96% with the moved bumps. The gain was sm
 M8 straps of a new width next to the wide-metal spacing limit, so it was not kept.
 
 The project's own drop analysis of the top's grid (make grid-drop) runs in the layout tool
-and reads far lower than the sign-off's: 0.62% on run r6's layout, where sign-off read
-2.17%. It serves only to compare grids, and the sign-off run is the figure that counts
-(runs/README.rst).
+and read far lower than the sign-off's on run r6's layout: 0.62%, where sign-off read
+2.17%. On the release grid the shift drop check, which runs the same analysis, reads 0.90% /
+1.09% at the workload's total power against the sign-off's 1.03% / 1.02% (Static drop of a
+scan shift, section Against the sign-off's drop analysis). It serves only to compare grids,
+and the sign-off run is the figure that counts (runs/README.rst).
 
 Budgets
 -------
