@@ -285,6 +285,36 @@ top's area of runs p2 and p3 was not kept.
      - 0
      - 4,366
      - `Release 1.0 <release-1.0.rst>`_
+   * - 1.0 rec
+     - nae_top
+     - release 1.0 layouts, whole sign-off with --record
+     - +14.0
+     - 0.0
+     - +3.3
+     - 1,386
+     - 0
+     - 4,366
+     - `Release 1.0.1 <release-1.0.1.rst>`_
+   * - 1.0.1
+     - nae_stripe
+     - release build, whole sign-off with --release
+     - +10.4
+     - 0.0
+     - +10.3
+     - 8
+     - 0
+     - 7,218
+     - `Release 1.0.1 <release-1.0.1.rst>`_
+   * - 1.0.1
+     - nae_top
+     - release build, whole sign-off with --release
+     - +14.0
+     - 0.0
+     - +3.3
+     - 1,386
+     - 0
+     - 4,366
+     - `Release 1.0.1 <release-1.0.1.rst>`_
    * - hm
      - nae_top
      - r3 layouts, models against flat
