@@ -556,7 +556,7 @@ and read far lower than the sign-off's on run r6's layout: 0.62%, where sign-off
 2.17%. On the release grid the shift drop check, which runs the same analysis, reads 0.90% /
 1.09% at the workload's total power against the sign-off's 1.03% / 1.02% (Static drop of a
 scan shift, section Against the sign-off's drop analysis). It serves only to compare grids,
-and the sign-off run is the figure that counts (runs/README.rst).
+and the sign-off run is the figure that counts (Runs, the table of every flow run).
 
 Budgets
 -------

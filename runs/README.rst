@@ -315,6 +315,16 @@ top's area of runs p2 and p3 was not kept.
      - 0
      - 4,366
      - `Release 1.0.1 <release-1.0.1.rst>`_
+   * - drc seeds
+     - both
+     - release layouts, sign-off drc alone with seeds 1 to 8 (stripe) and 1 (top)
+     - not run
+     - not run
+     - not run
+     - not run
+     - every run passed; 129 of 182 and 612 of 2,048 windows drawn with the release runs
+     - not measured
+     - `Release 1.0.1 <release-1.0.1.rst>`_
    * - hm
      - nae_top
      - r3 layouts, models against flat

@@ -5,6 +5,12 @@ Short excerpts of the sign-off runs, newest first. The check lines are as printe
 order the checks ended; notes are left out except where they qualify a result, and long
 failure lines are cut.
 
+Release 1.0.1
+-------------
+
+The excerpt of the top's ``--release`` run in the release 1.0.1 build, and the stripe's
+verdict and figures, are in `Release 1.0.1 <release-1.0.1.rst>`_ (section Sign-off).
+
 Release 1.0 layouts, top record run
 -----------------------------------
 
