@@ -45,7 +45,7 @@ build/%/netlist.inputs: FORCE
 	$(call refresh_stamp,$@,flow/write_netlist.tcl $(FLOW_COMMON),$(PNR_VERSION))
 
 build/%/views.inputs: FORCE
-	$(call refresh_stamp,$@,flow/views.tcl $(FLOW_COMMON) constraints/$*.func.sdc,$(PNR_VERSION))
+	$(call refresh_stamp,$@,flow/views.tcl scripts/view_limits.tcl scripts/view_limits.py $(FLOW_COMMON) constraints/$*.func.sdc,$(PNR_VERSION))
 
 # Each stage restarts from the database of the one before, so none is removed as an
 # intermediate file.
@@ -108,10 +108,18 @@ build/nae_top/8_final.gds: build/nae_stripe/8_final.gds
 build/%/views.sdc: build/%/views.inputs
 	grep -v set_driving_cell constraints/$*.func.sdc > $@
 
-# Each corner's model is written in a session of its own, or every view takes the slow clock-to-output.
+# Each corner's model is written in a session of its own, or every view takes the slow clock-to-output. A second
+# session of the corner then times the routed level under its full functional constraints, driving cell included, and
+# scripts/view_limits.py writes from it each input's max_transition and each output's max_capacitance into the model,
+# with a table of the limits and their sources in limits_ROLE.txt.
 build/%/views.done: build/%/8_route.odb build/%/8_final.spef build/%/views.sdc build/%/views.inputs
-	for corner in SS TT FF; do \
+	@rm -f $@
+	for pair in SS:slow TT:typical FF:fast; do corner=$${pair%:*}; role=$${pair#*:}; \
 	  LEVEL=$* STAGE=8_route CORNER=$$corner $(PNR_RUN) flow/views.tcl > build/$*/views_$$corner.log 2>&1 || { tail -20 build/$*/views_$$corner.log; exit 1; }; \
+	  LEVEL=$* STAGE=8_route CORNER=$$corner OUT=build/$*/limits_$$corner.session.txt $(PNR_RUN) scripts/view_limits.tcl \
+	    > build/$*/limits_$$corner.log 2>&1 || { tail -20 build/$*/limits_$$corner.log; exit 1; }; \
+	  $(PYTHON) scripts/view_limits.py --model build/$*/$*_$$role.lib --session build/$*/limits_$$corner.session.txt \
+	    --table build/$*/limits_$$role.txt || exit 1; \
 	done
 	touch $@
 

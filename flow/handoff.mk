@@ -50,13 +50,17 @@ build/nae_top/nae_top.lef build/nae_top/nae_top_slow.lib build/nae_top/nae_top_t
 
 # TIMING VIEWS
 # Each level's three models against the constraints that they were written from, and the kit's cells of each corner.
+# Every input pin must carry a max_transition, every output a max_capacitance and every clock port of the level its
+# max_transition, each the one in the limits table that the views rule wrote for the corner.
 KIT_LIB = $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$1_nldm_220122.lib.gz
 views_libs = $(foreach role,slow typical fast,build/$1/$1_$(role).lib)
 
 build/%/handoff/views_check.txt: build/%/views.done build/%/views.sdc scripts/check_views.py
 	$(call handoff_report,$@,$(PYTHON) scripts/check_views.py --level $* $(foreach corner,SS TT FF,\
 	  --lib $(call role_of,$(corner))=build/$*/$*_$(call role_of,$(corner)).lib \
-	  --kit-lib $(call role_of,$(corner))=$(call KIT_LIB,$(corner))) --sdc build/$*/views.sdc)
+	  --limits $(call role_of,$(corner))=build/$*/limits_$(call role_of,$(corner)).txt \
+	  --kit-lib $(call role_of,$(corner))=$(call KIT_LIB,$(corner))) $(foreach clock,$(LEVEL_CLOCKS),--clock $(clock)) \
+	  --sdc build/$*/views.sdc)
 
 # PARASITICS
 # ASAP7's extraction rules hold one model (DensityRate 1), which the routing stage and the sign-off extract alike and
@@ -178,6 +182,12 @@ $(HANDOFF_CASES)/nae_top.lef: build/nae_top/handoff/nae_top.lef
 	awk '/^  PIN VDD$$/ {inside = 1} inside && !moved && /^ *LAYER M9 ;/ {sub(/M9/, "M8"); moved = 1} {print}' $< > $@
 	grep -q 'LAYER M8 ;' $@
 
+# The stripe's slow model with the max_transition of its clock pin taken out.
+$(HANDOFF_CASES)/nae_stripe_slow.lib: build/nae_stripe/nae_stripe_slow.lib
+	@mkdir -p $(@D)
+	awk '/^ *pin\("clk"\) *\{/ {inside = 1} inside && /^ *max_transition *:/ {inside = 0; next} {print}' $< > $@
+	test $$(grep -c 'max_transition' $<) -eq $$(( $$(grep -c 'max_transition' $@) + 1 ))
+
 $(HANDOFF_CASES)/views.sdc: build/nae_top/views.sdc
 	@mkdir -p $(@D)
 	{ cat $<; echo 'set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]'; } > $@
@@ -198,13 +208,20 @@ $(HANDOFF_CASES)/%.written.txt: $(HANDOFF_CASES)/%.sdc build/nae_stripe/handoff/
 CASE_VIEWS_RUN = $(PYTHON) scripts/check_views.py --level nae_top $(foreach corner,SS TT FF,\
   --kit-lib $(call role_of,$(corner))=$(call KIT_LIB,$(corner))) --lib slow=build/nae_top/nae_top_slow.lib \
   --lib typical=build/nae_top/nae_top_typical.lib
+CASE_STRIPE_VIEWS_RUN = $(PYTHON) scripts/check_views.py --level nae_stripe $(foreach corner,SS TT FF,\
+  --kit-lib $(call role_of,$(corner))=$(call KIT_LIB,$(corner)) \
+  --limits $(call role_of,$(corner))=build/nae_stripe/limits_$(call role_of,$(corner)).txt) --clock clk \
+  --lib typical=build/nae_stripe/nae_stripe_typical.lib --lib fast=build/nae_stripe/nae_stripe_fast.lib \
+  --sdc build/nae_stripe/views.sdc
 case_stripe_pair = --pair nae_stripe.func.SS build/nae_stripe/handoff/check/func.SS.committed.txt \
   $(HANDOFF_CASES)/$1.written.txt $(HANDOFF_CASES)/$1.written.log
 
 handoff-cases: $(HANDOFF_CASES)/nae_top.lef $(HANDOFF_CASES)/nae_top_fast.lib $(HANDOFF_CASES)/views.sdc \
+  $(HANDOFF_CASES)/nae_stripe_slow.lib build/nae_stripe/views.done \
   $(HANDOFF_CASES)/late.written.txt $(HANDOFF_CASES)/unknown.written.txt build/nae_stripe/handoff/check/func.SS.committed.txt
 	$(call handoff_bad_case,views_abstract,$(PYTHON) scripts/check_abstract.py --lef $(HANDOFF_CASES)/nae_top.lef --layer M9,^abstract check: supply pin VDD has shapes off M9: M8: MISS$$)
 	$(call handoff_bad_case,slow_fast_model,$(CASE_VIEWS_RUN) --lib fast=$(HANDOFF_CASES)/nae_top_fast.lib --sdc build/nae_top/views.sdc,^views check: fast clock-to-output .* as when one session loads several corners: MISS$$)
+	$(call handoff_bad_case,clock_limit,$(CASE_STRIPE_VIEWS_RUN) --lib slow=$(HANDOFF_CASES)/nae_stripe_slow.lib,^views check: .*nae_stripe_slow.lib: clock pin clk has no max_transition: MISS$$)
 	$(call handoff_bad_case,driving_cell,$(CASE_VIEWS_RUN) --lib fast=build/nae_top/nae_top_fast.lib --sdc $(HANDOFF_CASES)/views.sdc,^views check: .* sets a driving cell: .*MISS$$)
 	$(call handoff_bad_case,late_inputs,$(PYTHON) scripts/compare_slack.py $(call case_stripe_pair,late),^nae_stripe.func.SS input_register setup .*MISS$$)
 	$(call handoff_bad_case,unknown_port,$(PYTHON) scripts/compare_slack.py $(call case_stripe_pair,unknown),^nae_stripe.func.SS: reading .* printed .*: MISS$$)
