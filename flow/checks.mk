@@ -47,6 +47,24 @@ physical-checks:
 	echo "physical checks failed:$${failed:- none}"; \
 	test -z "$$failed"
 
+# STRIPE PIN LIMITS
+# What the top's routed layout gives the eight stripes' pins at SS, TT and FF: the transition at each clock and data
+# input and the load on each output, in the sign-off's timer on the top's netlist and SPEF with the stripe's views of
+# the corner, against the limits in those views. It stands apart from physical-checks.
+.PHONY: stripe-pin-margins
+STRIPE_PINS_DIR := $(METRICS_DIR)/stripe_pins
+$(STRIPE_PINS_DIR)/%.txt: build/nae_top/8_final.v build/nae_top/8_final.spef build/nae_stripe/views.done \
+  scripts/stripe_pin_loads.tcl
+	@mkdir -p $(@D)
+	CORNER=$* OUT=$@ NETLIST=build/nae_top/8_final.v SPEF=build/nae_top/8_final.spef STRIPE_LEF=build/nae_stripe/nae_stripe.lef \
+	  STRIPE_LIB=build/nae_stripe/nae_stripe_$(call role_of,$*).lib SDC=constraints/nae_top.func.sdc \
+	  $(OPENROAD) -no_splash -no_init -threads 4 -exit scripts/stripe_pin_loads.tcl > $(@:.txt=.log) 2>&1 \
+	  || { tail -20 $(@:.txt=.log); exit 1; }
+
+stripe-pin-margins: $(foreach corner,SS TT FF,$(STRIPE_PINS_DIR)/$(corner).txt) scripts/stripe_pin_margins.py
+	$(call checks_output,$(METRICS_DIR)/stripe_pin_margins.txt,$(PYTHON) scripts/stripe_pin_margins.py \
+	  $(foreach corner,SS TT FF,--corner $(call role_of,$(corner))=build/nae_stripe/nae_stripe_$(call role_of,$(corner)).lib,$(STRIPE_PINS_DIR)/$(corner).txt))
+
 # BAD CASES
 # Each case misses one target and must fail its check with that miss named. They are generated into the build folder
 # from the current layout, so that the rest of the check sees real data.
