@@ -233,6 +233,11 @@ def patch(model_path, limits, header, table_lines):
             "     Clock inputs: the transition at the port under the constraints' driving cell, no margin. Data inputs:",
             "     the Liberty max_transition of the cells behind the port less the wire's degradation. Outputs: the",
             "     driver's max_capacitance less the level's own wire and pin load. */"]
+    # A note of an earlier run on the same model is replaced.
+    start = next((i for i, line in enumerate(out) if line.lstrip().startswith("/* Pin limits by scripts/view_limits.py")), None)
+    if start is not None:
+        end = next(i for i in range(start, len(out)) if out[i].rstrip().endswith("*/"))
+        del out[start:end + 1]
     for index, line in enumerate(out):
         if re.match(r"^\s*library\s*\(", line):
             out[index + 1:index + 1] = note
