@@ -253,3 +253,78 @@ MODELS_SESSIONS := $(foreach mode,$(MODELS_MODES),$(foreach corner,$(MODELS_CORN
 handoff-models: $(MODELS_SESSIONS) scripts/model_flat.py
 	$(call handoff_report,$(MODELS_DIR)/table.txt,$(PYTHON) scripts/model_flat.py --dir $(MODELS_DIR) \
 	  --modes "$(MODELS_MODES)" --corners "$(MODELS_CORNERS)" $(foreach corner,$(MODELS_CORNERS),--model $(corner)=build/nae_top/nae_top_$(call role_of,$(corner)).lib))
+
+# STRIPE MODELS AGAINST THE STRIPE'S OWN TIMING
+# Port-to-register, register-to-port and clock pin figures of the stripe at SS and FF in every mode, from its routed
+# netlist with the hand-off SPEF and from its model under a wrapper, both against the stripe's hand-off constraints of
+# the mode and corner. The model is written in func mode, so shift and capture show how its func arcs stand for the
+# test modes. MODELS_TOOL chooses the timer, as for the engine's models.
+.PHONY: handoff-stripe-models handoff-stripe-models-cases
+STRIPE_MODELS_DIR := build/handoff-stripe-models$(if $(filter-out $(PNR),$(MODELS_TOOL)),-$(notdir $(firstword $(MODELS_TOOL))))
+STRIPE_MODELS_MODES := $(HANDOFF_MODES)
+STRIPE_MODELS_SCRIPTS := scripts/port_slack.tcl scripts/clock_pin.tcl
+stripe_model_lib = build/nae_stripe/nae_stripe_$(call role_of,$1).lib
+stripe_handoff_sdc = build/nae_stripe/handoff/sdc/nae_stripe.$1.$2.sdc
+
+$(STRIPE_MODELS_DIR)/wrapper.v: build/nae_stripe/8_final.v scripts/model_wrapper.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/model_wrapper.py --netlist $< --top nae_stripe --out $@
+
+# Mode $1, corner $2: the level, and the model with the constraints' derates and with its own arcs not derated.
+define stripe_models_rules
+$(STRIPE_MODELS_DIR)/level.$1.$2.txt: $(call stripe_handoff_sdc,$1,$2) build/nae_stripe/8_final.v \
+  build/nae_stripe/handoff/spef.done $(STRIPE_MODELS_SCRIPTS)
+	$$(call handoff_run,$$(@:.txt=.log),env KIND=level LEVEL=nae_stripe CORNER=$2 SDC=$$< OUT=$$@ \
+	  NETLIST=build/nae_stripe/8_final.v SPEF=$(call HANDOFF_SPEF,nae_stripe) $(MODELS_RUN) scripts/clock_pin.tcl)
+
+$(foreach variant,derated underated,
+$(STRIPE_MODELS_DIR)/model.$1.$2.$(variant).txt: $(call stripe_handoff_sdc,$1,$2) $(call stripe_model_lib,$2) \
+  build/nae_stripe/nae_stripe.lef $(STRIPE_MODELS_DIR)/wrapper.v $(STRIPE_MODELS_SCRIPTS)
+	$$(call handoff_run,$$(@:.txt=.log),env KIND=model LEVEL=nae_stripe CORNER=$2 SDC=$$< OUT=$$@ \
+	  NETLIST=$(STRIPE_MODELS_DIR)/wrapper.v MODEL=$(call stripe_model_lib,$2) MODEL_LEF=build/nae_stripe/nae_stripe.lef \
+	  $(if $(filter underated,$(variant)),MODEL_DERATE=1.0) $(MODELS_RUN) scripts/clock_pin.tcl)
+)
+endef
+$(foreach mode,$(STRIPE_MODELS_MODES),$(foreach corner,$(MODELS_CORNERS),$(eval $(call stripe_models_rules,$(mode),$(corner)))))
+
+STRIPE_MODELS_SESSIONS := $(foreach mode,$(STRIPE_MODELS_MODES),$(foreach corner,$(MODELS_CORNERS),\
+  $(STRIPE_MODELS_DIR)/level.$(mode).$(corner).txt $(STRIPE_MODELS_DIR)/model.$(mode).$(corner).derated.txt \
+  $(STRIPE_MODELS_DIR)/model.$(mode).$(corner).underated.txt))
+STRIPE_MODELS_COMPARE = $(PYTHON) scripts/model_level.py --modes "$(STRIPE_MODELS_MODES)" --corners "$(MODELS_CORNERS)" \
+  $(foreach mode,$(STRIPE_MODELS_MODES),$(foreach corner,$(MODELS_CORNERS),--sdc $(mode).$(corner)=$(call stripe_handoff_sdc,$(mode),$(corner))))
+
+handoff-stripe-models: $(STRIPE_MODELS_SESSIONS) scripts/model_level.py
+	$(call handoff_report,$(STRIPE_MODELS_DIR)/table.txt,$(STRIPE_MODELS_COMPARE) --dir $(STRIPE_MODELS_DIR) \
+	  $(foreach corner,$(MODELS_CORNERS),--model $(corner)=$(call stripe_model_lib,$(corner))))
+
+# Bad cases: a level session cut short, a port line with an unreadable slack, and a slow model whose late clock
+# tree path is marked as a second early one.
+STRIPE_MODELS_CASE := $(HANDOFF_CASES)/stripe-models
+stripe_models_case_copy = rm -rf $1 && mkdir -p $1 && cp $(STRIPE_MODELS_SESSIONS) $1/ && \
+  cp $(call stripe_model_lib,SS) $1/nae_stripe_slow.lib
+
+$(STRIPE_MODELS_CASE)/short.done: $(STRIPE_MODELS_SESSIONS) $(call stripe_model_lib,SS)
+	$(call stripe_models_case_copy,$(@D)/short)
+	sed -i '$$d' $(@D)/short/level.func.SS.txt
+	touch $@
+
+$(STRIPE_MODELS_CASE)/garbled.done: $(STRIPE_MODELS_SESSIONS) $(call stripe_model_lib,SS)
+	$(call stripe_models_case_copy,$(@D)/garbled)
+	sed -i '0,/^port input_register /s/^\(port input_register [^ ]*\) [^ ]*/\1 fast/' $(@D)/garbled/level.shift.FF.txt
+	grep -q '^port input_register [^ ]* fast ' $(@D)/garbled/level.shift.FF.txt
+	touch $@
+
+$(STRIPE_MODELS_CASE)/tree.done: $(STRIPE_MODELS_SESSIONS) $(call stripe_model_lib,SS)
+	$(call stripe_models_case_copy,$(@D)/tree)
+	sed -i 's/timing_type : max_clock_tree_path;/timing_type : min_clock_tree_path;/' $(@D)/tree/nae_stripe_slow.lib
+	! grep -q 'max_clock_tree_path' $(@D)/tree/nae_stripe_slow.lib
+	touch $@
+
+stripe_models_case_run = $(STRIPE_MODELS_COMPARE) --dir $(STRIPE_MODELS_CASE)/$1 \
+  --model SS=$(STRIPE_MODELS_CASE)/$1/nae_stripe_slow.lib --model FF=$(call stripe_model_lib,FF)
+
+handoff-stripe-models-cases: $(foreach case,short garbled tree,$(STRIPE_MODELS_CASE)/$(case).done) scripts/model_level.py
+	$(call handoff_bad_case,stripe_models_short,$(call stripe_models_case_run,short),^model against level: .*level.func.SS.txt: the session did not reach its end$$)
+	$(call handoff_bad_case,stripe_models_garbled,$(call stripe_models_case_run,garbled),^model against level: .*level.shift.FF.txt: unparsed line port input_register .* fast .*$$)
+	$(call handoff_bad_case,stripe_models_tree,$(call stripe_models_case_run,tree),^model against level: .*nae_stripe_slow.lib: 2 min_clock_tree_path groups .*$$)
+	@echo "handoff-stripe-models-cases: every bad case failed"
