@@ -345,6 +345,16 @@ top's area of runs p2 and p3 was not kept.
      - not run
      - not measured
      - `Hand-off models against flat timing <handoff-models.rst>`_
+   * - sm
+     - nae_stripe
+     - release 1.0.1 layouts, models against the stripe's own timing
+     - +12.4 (stripe func SS, router's timer)
+     - not run
+     - +17.6 (stripe func FF)
+     - not run
+     - not run
+     - not measured
+     - `Stripe models against the stripe's own timing <stripe-models.rst>`_
 
 Synthesis counts are in `Sizing <sizing.rst>`_, and excerpts of the partial sign-off runs
 in `Sign-off excerpts <signoff-excerpts.rst>`_.
