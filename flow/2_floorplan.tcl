@@ -18,5 +18,8 @@ source flow/$level/floorplan.tcl
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# SPARE CELLS
+source flow/spares.tcl
+
 report_design_area
 save_stage 2_floorplan

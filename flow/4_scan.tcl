@@ -81,10 +81,10 @@ foreach group $scan_groups {
   dict set group_flops [lindex $group 0] {}
 }
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
+  set name [$inst getName]
+  if {![string match SDF* [[$inst getMaster] getName]] || [scan_excluded $name]} {
     continue
   }
-  set name [$inst getName]
   set box [$inst getBBox]
   set entry [list $inst [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
   foreach group $scan_groups {

@@ -18,7 +18,7 @@ endef
 FLOW_COMMON = flow/common.tcl flow/$*/settings.tcl
 
 build/%/2_floorplan.inputs: FORCE
-	$(call refresh_stamp,$@,flow/2_floorplan.tcl flow/$*/floorplan.tcl $(FLOW_COMMON) constraints/$*.func.sdc,$(PNR_VERSION))
+	$(call refresh_stamp,$@,flow/2_floorplan.tcl flow/spares.tcl flow/$*/floorplan.tcl $(FLOW_COMMON) constraints/$*.func.sdc,$(PNR_VERSION))
 
 build/%/3_pdn.inputs: FORCE
 	$(call refresh_stamp,$@,flow/3_pdn.tcl flow/$*/pdn.tcl $(if $(filter nae_top,$*),flow/bumps.tcl) $(FLOW_COMMON),$(PNR_VERSION))

@@ -18,6 +18,7 @@ UTILIZATION_WINDOW = 0.01
 PHYSICAL_CLASSES = ("CORE SPACER", "CORE WELLTAP")
 # The timing repair names every hold buffer that it inserts holdN.
 HOLD_NAME = re.compile(r"^hold\d+$")
+SPARE_NAME = re.compile(r"^spare_\d+_")
 HOLD_MASTER = re.compile(r"^(BUF|HB)")
 SLVT_MASTER = re.compile(r"_ASAP7_75t_SL$")
 VT_MASTER = re.compile(r"_ASAP7_75t_(R|L|SL)$")
@@ -111,7 +112,7 @@ def core_area(design, masters):
 
 def count_level(design, masters):
     counts = {"logic": 0, "slvt": 0, "physical": Counter(), "macros": Counter(), "logic_area": 0.0,
-              "macro_area": 0.0, "hold": Counter(), "hold_area": 0.0, "hold_odd": []}
+              "macro_area": 0.0, "hold": Counter(), "hold_area": 0.0, "hold_odd": [], "spares": 0, "spare_area": 0.0}
     for name, master in design["components"]:
         lef = masters.get(master)
         if lef is None or lef["size"] is None:
@@ -128,6 +129,9 @@ def count_level(design, masters):
             raise Miss(f"master {master} of {name} has no threshold flavour in its name")
         counts["logic"] += 1
         counts["logic_area"] += area
+        if SPARE_NAME.match(name):
+            counts["spares"] += 1
+            counts["spare_area"] += area
         if SLVT_MASTER.search(master):
             counts["slvt"] += 1
         if HOLD_NAME.match(name):
@@ -147,6 +151,8 @@ def verdict(passed, misses, text):
 def report_shares(label, counts, misses):
     if counts["logic"] == 0:
         raise Miss(f"{label}: no standard cells counted")
+    print(f"{label} spare cells: {counts['spares']:,} cells, {counts['spare_area']:.1f} um2, "
+          f"{100 * counts['spare_area'] / counts['logic_area']:.2f}% of cell area (counted in every share)")
     share = counts["slvt"] / counts["logic"]
     print(f"{label} SLVT share: {100 * share:.2f}% ({counts['slvt']:,} of {counts['logic']:,} instances), "
           f"limit {100 * SLVT_LIMIT:.0f}%: {verdict(share <= SLVT_LIMIT, misses, f'{label} SLVT share')}")
@@ -186,6 +192,8 @@ def main():
         print(f"nae_stripe utilization: {100 * utilization:.2f}% ({stripe_counts['logic_area']:.1f} um2 of cells over "
               f"{free:.1f} um2 of core less macros), target {100 * UTILIZATION_TARGET:.0f}% within "
               f"{100 * UTILIZATION_WINDOW:.0f} point: {verdict(within, misses, 'nae_stripe utilization')}")
+        print(f"nae_stripe utilization without spares: "
+              f"{100 * (stripe_counts['logic_area'] - stripe_counts['spare_area']) / free:.2f}%")
 
         # TOP
         top = read_def(args.top_def)
@@ -200,7 +208,7 @@ def main():
 
         # ENGINE
         engine = {key: top_counts[key] + stripes * stripe_counts[key]
-                  for key in ("logic", "slvt", "logic_area", "hold_area")}
+                  for key in ("logic", "slvt", "logic_area", "hold_area", "spares", "spare_area")}
         engine["hold"] = Counter()
         for master, count in top_counts["hold"].items():
             engine["hold"][master] += count

@@ -15,6 +15,14 @@ set south_band 8.64                    ;# memory test under the macros
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
 
+# SPARE CELLS
+set spare_pitch 27.0                   ;# um between cluster centres; see the plan's section on spare cells
+set spare_mix {INVx1_ASAP7_75t_R 4 BUFx2_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AO21x1_ASAP7_75t_R 1
+  OA21x2_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 2 XOR2x2_ASAP7_75t_R 1 XNOR2x2_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 3 ICGx1_ASAP7_75t_R 1}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_merge 13.5                  ;# um; a cluster nearer than this to another is left out
+set spare_avoid_regions {}
+
 # POWER GRID
 set rail_width 0.018
 set m5_strap_width 0.216
@@ -27,7 +35,7 @@ set macro_pad_length 0.528              ;# V4 pads on the macros' M4 bars, past 
 set scan_chains 16
 set scan_max_length 700
 set scan_order columns                 ;# chains rise from the south edge and come back
-set scan_exclude {}
+set scan_exclude {spare_*}
 set scan_groups {{stripe * 16}}         ;# name, flops, chains
 set scan_port_in scan_in
 set scan_port_out scan_out

@@ -21,6 +21,14 @@ set column_channel 11.664
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
 
+# SPARE CELLS
+set spare_pitch 35.0                   ;# um between cluster centres; see the plan's section on spare cells
+set spare_mix {INVx1_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 1 AO21x1_ASAP7_75t_R 1
+  OA21x2_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 XOR2x2_ASAP7_75t_R 1 XNOR2x2_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 1 ICGx1_ASAP7_75t_R 1}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_merge 28.0                  ;# um; a cluster nearer than this to another is left out
+set spare_avoid_regions {clock_hub}            ;# the clock multiplexers' own region
+
 # POWER GRID
 set rail_width 0.018
 set m5_strap_width 0.216
@@ -39,7 +47,7 @@ set bump_pad 24.0                        ;# each bump feeds the M9 straps of its
 set scan_chains 16
 set scan_max_length 700
 set scan_order rows                    ;# chains leave from the east edge and come back
-set scan_exclude {*reset_sync* *shift_clock_gen*}
+set scan_exclude {*reset_sync* *shift_clock_gen* spare_*}
 set scan_groups {{passthru u_passthru* 2} {core * 14}}  ;# name, flops, chains
 set scan_port_in scan_in
 set scan_port_out scan_out
