@@ -46,10 +46,9 @@ if {[info exists shift_delay_buffers]} {
 # PORT BUDGETS
 # The constraints are read again behind the tree, so that port delays count from the mean arrival.
 set ::clock_tree_built 1
-read_func_constraints
-set_propagated_clock [all_clocks]
-allow_delay_cells
 estimate_parasitics -placement
+read_budgets_on_wires
+allow_delay_cells
 report_clock_skew > $report_dir/6_cts.skew.rpt
 
 # CONSTANT NETS

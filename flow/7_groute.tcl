@@ -17,6 +17,7 @@ report_clock_skew > $report_dir/7_groute.skew.rpt
 # TIMING REPAIR
 # Repair on the routes' parasitics, then legalize and route again where cells changed.
 estimate_parasitics -global_routing
+read_budgets_on_wires
 report_stage 7_groute_before_repair
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
 buffer_bare_ports
@@ -26,6 +27,7 @@ global_route -congestion_report_file $report_dir/7_groute.congestion.rpt
 
 # TIMING
 estimate_parasitics -global_routing
+read_budgets_on_wires
 report_stage 7_groute
 report_hold 7_groute
 report_control_slews 7_groute global_routing

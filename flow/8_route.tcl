@@ -14,6 +14,8 @@ detailed_route -output_drc $report_dir/8_route.drc.rpt -bottom_routing_layer M2 
 
 # ROUTED TIMING REPAIR
 set extraction_rules $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $extraction_rules
+read_budgets_on_wires
 set routed_margin 0
 if {[info exists routed_setup_margin]} {
   set routed_margin $routed_setup_margin
@@ -83,6 +85,7 @@ write_def $build_dir/8_final.def
 # TIMING
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/8_final.spef
+read_budgets_on_wires
 report_stage 8_route
 report_hold 8_route
 report_control_slews 8_route

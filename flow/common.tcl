@@ -95,14 +95,6 @@ proc read_func_constraints {} {
   set_wire_rc -clock -layer M5
   set_timing_derate -early 0.95
   set_timing_derate -late 1.05
-  # A session with two corners takes another register as a port budget's reference than the sign-off, which
-  # runs one corner at a time, so repair gets more setup uncertainty on the clocks where that was seen to count.
-  global flow_setup_uncertainty
-  if {[info exists flow_setup_uncertainty]} {
-    dict for {clock uncertainty} $flow_setup_uncertainty {
-      set_clock_uncertainty -setup $uncertainty [get_clocks $clock]
-    }
-  }
 }
 
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
@@ -126,6 +118,15 @@ proc load_stage {name} {
 }
 
 # The delay cells give hold repair more delay for their area than buffers do.
+# PORT BUDGETS ON WIRES
+# A stage reads the constraints with its database, before any wire is estimated, so the register that a port budget
+# counts from would be chosen on clock arrivals without wires, up to 25 ps from the one that the sign-off chooses on
+# its extracted wires. Once a stage has its parasitics, the constraints are read again.
+proc read_budgets_on_wires {} {
+  read_func_constraints
+  set_propagated_clock [all_clocks]
+}
+
 proc allow_delay_cells {} {
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 }

@@ -1,6 +1,4 @@
 source flow/common.tcl
-# The views carry the constraints alone, without the flow's margins.
-set flow_setup_uncertainty {}
 set stage $::env(STAGE)
 set sdc_func $build_dir/views.sdc
 load_stage $stage

@@ -62,7 +62,6 @@ set kept_load_buffer BUFx4f_ASAP7_75t_R
 set control_ports {test_mode scan_en}     ;# constant in func, repaired for slew with their case analysis lifted
 set control_slew_margin 20               ;# percent, for the gap to the sign-off's extraction
 set setup_margin 5
-set flow_setup_uncertainty {pix_clk 35}  ;# 25 ps of the constraints and 10 more; with 25 more, 19% of the top's cells went SLVT
 set signal_wire_layer M6               ;# top nets are long and leave the rows for M4 to M7
 set routing_layers M2-M7
 set routing_layer_max M7
