@@ -43,6 +43,36 @@ if {[info exists shift_delay_buffers]} {
   }
 }
 
+# STRIPE CLOCK PINS
+# Each stripe's tree was built for the edge that a BUFx4 gives at its clk pin, and its views give that edge as the
+# pin's max_transition. A leaf that also drives flops, or reaches the pin over a long wire, gives a slower edge, so
+# each pin takes a buffer of its own beside it.
+if {[info exists stripe_clock_buffer]} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [[$inst findITerm clk] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+    insert_buffer -buffer_cell $stripe_clock_buffer -load_pins [get_pins [$inst getName]/clk] -location $location \
+      -buffer_name [$inst getName]_clock -net_name [$inst getName]_clock
+    # A pin on a placement region's edge keeps its buffer in the region, or legalization moves it out of the region.
+    set buffer [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+    foreach region [$block getRegions] {
+      foreach boundary [$region getBoundaries] {
+        if {[$box xMin] <= [$boundary xMax] && [$box xMax] >= [$boundary xMin] && [$box yMin] <= [$boundary yMax]
+            && [$box yMax] >= [$boundary yMin]} {
+          [lindex [$region getGroups] 0] addInst $buffer
+        }
+      }
+    }
+    $buffer setDoNotTouch 1
+  }
+  puts "STRIPE CLOCK: each stripe's clk pin driven by a $stripe_clock_buffer of its own"
+}
+
 # PORT BUDGETS
 # The constraints are read again behind the tree, so that port delays count from the mean arrival.
 set ::clock_tree_built 1
