@@ -21,6 +21,12 @@ read_budgets_on_wires
 report_stage 7_groute_before_repair
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
 buffer_bare_ports
+
+# CONTROL NET SLEWS ON ROUTES
+# Repair since the tree stage can leave a control net over its slew limit, which the timer does not see under the
+# case analysis (a test_mode branch reached 0.41 ns of 0.32 after routing). With a margin, the whole design's repair
+# here had rebuffered 5,700 nets and overflowed the routes, so only the limits themselves are repaired.
+repair_control_slews global_routing 0
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $report_dir/7_groute.congestion.rpt

@@ -178,10 +178,13 @@ proc control_tree_cells {} {
   return $cells
 }
 
-proc repair_control_slews {} {
+proc repair_control_slews {{parasitics placement} {margin ""}} {
   global control_ports control_slew_margin
   if {![info exists control_ports]} {
     return
+  }
+  if {$margin eq ""} {
+    set margin $control_slew_margin
   }
   set drivers {}
   for {set chain 0} {[set driver [[ord::get_db_block] findInst scan_driver_$chain]] ne "NULL"} {incr chain} {
@@ -190,8 +193,8 @@ proc repair_control_slews {} {
   foreach inst [concat [control_tree_cells] $drivers] {
     $inst setDoNotTouch 0
   }
-  lift_control_cases placement
-  repair_design -slew_margin $control_slew_margin -cap_margin $control_slew_margin
+  lift_control_cases $parasitics
+  repair_design -slew_margin $margin -cap_margin $margin
   set_case_analysis 0 [get_ports $control_ports]
   set kept [control_tree_cells]
   foreach inst [concat $kept $drivers] {
