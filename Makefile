@@ -90,6 +90,7 @@ equiv-broken-top: $(BUILD)/nae_top/equiv_broken.fail
 # PHYSICAL STAGES
 -include flow/flow.mk
 -include flow/handoff.mk
+-include flow/eco.mk
 
 # THE PROJECT'S OWN CHECKS
 include tools/metrics.mk
