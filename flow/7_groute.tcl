@@ -24,9 +24,9 @@ buffer_bare_ports
 
 # CONTROL NET SLEWS ON ROUTES
 # Repair since the tree stage can leave a control net over its slew limit, which the timer does not see under the
-# case analysis (a test_mode branch reached 0.41 ns of 0.32 after routing). With a margin, the whole design's repair
-# here had rebuffered 5,700 nets and overflowed the routes, so only the limits themselves are repaired.
-repair_control_slews global_routing 0
+# case analysis (a test_mode branch reached 0.41 ns of 0.32 after routing). Repair of the whole design here
+# rebuffered over 5,000 nets and overflowed the routes, so the control nets are repaired alone, to their limits.
+repair_control_slews global_routing 0 1
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $report_dir/7_groute.congestion.rpt

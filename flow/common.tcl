@@ -178,7 +178,7 @@ proc control_tree_cells {} {
   return $cells
 }
 
-proc repair_control_slews {{parasitics placement} {margin ""}} {
+proc repair_control_slews {{parasitics placement} {margin ""} {control_nets_only 0}} {
   global control_ports control_slew_margin
   if {![info exists control_ports]} {
     return
@@ -186,16 +186,43 @@ proc repair_control_slews {{parasitics placement} {margin ""}} {
   if {$margin eq ""} {
     set margin $control_slew_margin
   }
+  set block [ord::get_db_block]
   set drivers {}
-  for {set chain 0} {[set driver [[ord::get_db_block] findInst scan_driver_$chain]] ne "NULL"} {incr chain} {
+  for {set chain 0} {[set driver [$block findInst scan_driver_$chain]] ne "NULL"} {incr chain} {
     lappend drivers $driver
   }
-  foreach inst [concat [control_tree_cells] $drivers] {
+  set tree [control_tree_cells]
+  foreach inst [concat $tree $drivers] {
     $inst setDoNotTouch 0
+  }
+
+  # Every other net is held while the control trees are repaired alone.
+  set held {}
+  if {$control_nets_only} {
+    set control_nets [dict create]
+    foreach port $control_ports {
+      dict set control_nets [[$block findBTerm $port] getNet] 1
+    }
+    foreach inst $tree {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          dict set control_nets [$iterm getNet] 1
+        }
+      }
+    }
+    foreach net [$block getNets] {
+      if {![dict exists $control_nets $net] && ![$net isDoNotTouch] && [$net getSigType] ni {POWER GROUND}} {
+        $net setDoNotTouch 1
+        lappend held $net
+      }
+    }
   }
   lift_control_cases $parasitics
   repair_design -slew_margin $margin -cap_margin $margin
   set_case_analysis 0 [get_ports $control_ports]
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
   set kept [control_tree_cells]
   foreach inst [concat $kept $drivers] {
     $inst setDoNotTouch 1
