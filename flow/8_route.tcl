@@ -29,16 +29,61 @@ repair_routed_timing -rounds 3 -setup_margin $routed_margin -hold_margin [expr {
   -design_args $design_args -route_args [list -bottom_routing_layer M2 -top_routing_layer $routing_layer_max]
 
 # ECO
-# A narrow miss that the routed repair leaves gets a second pass on the routed database, which takes every gain,
+# A narrow miss or a slew over its limit that the routed repair leaves gets a second pass on the routed database, which takes every gain,
 # shortens late nets that go round and moves the clocks of late registers.
 extract_parasitics -ext_model_file $extraction_rules
 set routed_setup [sta::worst_slack -max]
 set routed_hold [sta::worst_slack -min]
-puts [format "ROUTED REPAIR: setup %.1f ps, hold %.1f ps" $routed_setup $routed_hold]
-if {$routed_setup < 0 || $routed_hold < 0} {
+set routed_slews [sta::max_slew_violation_count]
+puts [format "ROUTED REPAIR: setup %.1f ps, hold %.1f ps, %d pins over their slew limits" $routed_setup $routed_hold $routed_slews]
+if {$routed_setup < 0 || $routed_hold < 0 || $routed_slews > 0} {
   repair_routed_timing -rounds 2 -more_rounds -all_gains -setup_margin [expr {$routed_margin + 2}] -hold_margin [expr {$hold_margin / 2.0}] \
     -extract_args [list -ext_model_file $extraction_rules] \
     -design_args $design_args -route_args [list -bottom_routing_layer M2 -top_routing_layer $routing_layer_max]
+}
+
+# SLEWS LEFT OVER
+# A routed wire that both passes leave over its slew limit gets a buffer halfway along it, and only the nets that
+# change are routed again.
+if {[info exists slew_fix_buffer]} {
+  extract_parasitics -ext_model_file $extraction_rules
+  report_check_types -max_slew -violators -digits 1 > $report_dir/8_route.slews_left.rpt
+  set file [open $report_dir/8_route.slews_left.rpt]
+  set over [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} [read $file]]
+  close $file
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set touched {}
+  set index 0
+  foreach {line pin_name} $over {
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    if {!$index} {
+      global_route -start_incremental
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    set location [list [expr {($driver_x + $load_x) / 2.0 / $units}] [expr {($driver_y + $load_y) / 2.0 / $units}]]
+    odb::dbWire_destroy [$net getWire]
+    insert_buffer -buffer_cell $slew_fix_buffer -load_pins [get_pins $pin_name] -location $location \
+      -buffer_name slew_fix_$index -net_name slew_fix_$index
+    lappend touched [$net getName]
+    incr index
+  }
+  if {$index} {
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $report_dir/8_route.slew_fix_drc.rpt -bottom_routing_layer M2 \
+      -top_routing_layer $routing_layer_max -droute_time_limit $route_time_limit
+  }
+  puts "SLEW FIX: $index wires over their slew limit buffered halfway: $touched"
 }
 
 buffer_bare_ports 0

@@ -83,5 +83,6 @@ set route_adjustments {M2 0.3 M3 0.2}
 set route_time_limit 3600
 set routed_setup_margin 15               ;# the sign-off's extraction reads the top's long nets up to 13 ps slower
 set routed_slew_margin 5                 ;# percent; the sign-off's extraction read one routed data net 1.7% over the limit
+set slew_fix_buffer BUFx4f_ASAP7_75t_R
 set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}   ;# each threshold implant has its own
 set clock_routing_layers M4-M7                ;# long clock wires stay on the layers that the tree was built for
