@@ -398,7 +398,9 @@ def check_chains(check, design, macros, target, settings):
         if pin["net"]:
             port_net.setdefault(name, pin["net"])
 
-    scan_flops = {n for n, c in components.items() if c["master"].startswith("SDF")}
+    # Spare flops stay off the chains, so a change in metal alone can use one without breaking a chain.
+    spare_flops = {n for n, c in components.items() if c["master"].startswith("SDF") and re.match(r"^spare_\d+_", n)}
+    scan_flops = {n for n, c in components.items() if c["master"].startswith("SDF")} - spare_flops
     plain_flops = {n for n, c in components.items() if re.match(r"^DFF|^DHL|^DLL", c["master"])}
     for name in sorted(plain_flops):
         if not matches(name.replace("\\", ""), UNSCANNED):

@@ -57,6 +57,10 @@ def main():
             continue
         if re.match(r"Warning: There are \d+ (input ports missing set_input_delay|unconstrained endpoints)", name):
             continue
+        # Spare flops and clock gates have their clock pins tied off, and the timer lists each of them; any other
+        # unclocked pin is still a problem.
+        if re.match(r"Warning: There are \d+ unclocked register/latch pins", name) or re.fullmatch(r"spare_\d+_\w+/CLK", name):
+            continue
         problems.append(name)
     key = f"{args.level}_{args.stage}_constraints"
     print(f"{args.level} {args.stage}: {len(problems)} lines of constraint warnings")

@@ -18,6 +18,10 @@ NON_SCAN_FLOPS = ("u_test_ctrl.u_core_reset_sync.", "u_test_ctrl.u_pixel_reset_s
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S")
 
 
+# Spare flops stay off the chains, so a change in metal alone can use one without breaking a chain.
+SPARE = re.compile(r"^spare_\d+_")
+
+
 class NetlistError(Exception):
     pass
 
@@ -279,7 +283,8 @@ class Level:
 
 def trace_level(level, chain_count, errors):
     module = level.module
-    flops = [name for name, (cell, _pins) in module.instances.items() if cell_kind(cell) == "scan_flop"]
+    flops = [name for name, (cell, _pins) in module.instances.items()
+             if cell_kind(cell) == "scan_flop" and not SPARE.match(name)]
     chains = []
     on_chain = {}
     for chain in range(chain_count):
