@@ -38,10 +38,25 @@ group-spacing: $(call flat_done,$(FLAT_SPACING_SESSIONS))
 cell-shares:
 	$(call checks_output,$(METRICS_DIR)/cell_shares.txt,$(CELL_SHARES_RUN) $(CELL_SHARES_ARGS))
 
+# Every logic cell of each level lies near a spare cluster, and every spare stands where the floorplan stage listed it.
+.PHONY: spare-reach spare-reach-cases
+spare-reach:
+	$(call checks_output,$(METRICS_DIR)/spare_reach.txt,for level in nae_stripe nae_top; do \
+	  $(PYTHON) scripts/spare_cover.py --label $$level --def build/$$level/8_final.def --spares build/$$level/spares.csv \
+	    || status=1; done; exit $${status:-0})
+
+# A list that gives one spare another place, and a reach that no layout meets, must each fail.
+spare-reach-cases:
+	@mkdir -p $(METRICS_CASES)/spares
+	awk -F, 'NR == 2 {$$4 = $$4 + 1.0} {print}' OFS=, build/nae_stripe/spares.csv > $(METRICS_CASES)/spares/moved.csv
+	! $(PYTHON) scripts/spare_cover.py --label moved --def build/nae_stripe/8_final.def --spares $(METRICS_CASES)/spares/moved.csv
+	! $(PYTHON) scripts/spare_cover.py --label short --def build/nae_stripe/8_final.def --spares build/nae_stripe/spares.csv --farthest 5
+	@echo "spare-reach-cases: both bad cases failed"
+
 # Every check runs, even after another has failed.
 physical-checks:
 	@failed=""; \
-	for check in cell-shares flat-timing group-spacing; do \
+	for check in cell-shares spare-reach flat-timing group-spacing; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	echo "physical checks failed:$${failed:- none}"; \

@@ -35,9 +35,7 @@ def read_cells(path):
         if in_components and line.lstrip().startswith("-"):
             found = COMPONENT.match(line)
             if not found:
-                if "UNPLACED" in line or "+ PLACED" not in line and "+ FIXED" not in line:
-                    raise Miss(f"unplaced or unparsed component: {line.strip()}")
-                raise Miss(f"unparsed component: {line.strip()}")
+                raise Miss(f"unplaced or unparsed component: {line.strip()}")
             name, master, x, y = found.groups()
             cells.append((name, master, int(x), int(y)))
     if units is None or not cells:
@@ -50,6 +48,8 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--spares", required=True, help="the list of spare cells that the floorplan stage writes")
     parser.add_argument("--reach", type=float, default=25.0, help="um from a logic cell to the nearest cluster")
+    parser.add_argument("--share", type=float, default=99.0, help="percent of logic cells that must lie within reach")
+    parser.add_argument("--farthest", type=float, default=30.0, help="um that no logic cell may lie beyond")
     parser.add_argument("--label", required=True)
     args = parser.parse_args()
 
@@ -88,12 +88,14 @@ def main():
         return 1
 
     distances.sort()
-    within = sum(1 for distance in distances if distance <= args.reach)
+    within = 100.0 * sum(1 for distance in distances if distance <= args.reach) / len(distances)
+    passed = within >= args.share and worst[0] <= args.farthest
     print(f"{args.label} spare reach: {len(centres)} clusters of {len(rows)} cells, all in place; "
-          f"{len(distances):,} logic cells, {100.0 * within / len(distances):.2f}% within {args.reach:g} um of a cluster, "
+          f"{len(distances):,} logic cells, {within:.2f}% within {args.reach:g} um of a cluster (at least {args.share:g}%), "
           f"median {distances[len(distances) // 2]:.1f} um, 99th percentile {distances[int(0.99 * (len(distances) - 1))]:.1f} um, "
-          f"farthest {worst[0]:.1f} um ({worst[1]} at {worst[2]:.1f} {worst[3]:.1f})")
-    return 0
+          f"farthest {worst[0]:.1f} um ({worst[1]} at {worst[2]:.1f} {worst[3]:.1f}; at most {args.farthest:g}): "
+          f"{'pass' if passed else 'MISS'}")
+    return 0 if passed else 1
 
 
 if __name__ == "__main__":
