@@ -345,7 +345,7 @@ def clock_groups(level, errors):
     roots = {}
     for name, (cell, _pins) in level.module.instances.items():
         kind = "block" if cell in level.blocks else cell_kind(cell)
-        if kind not in ("scan_flop", "block", "gate"):
+        if kind not in ("scan_flop", "block", "gate") or SPARE.match(name):
             continue
         pin = "clk" if kind == "block" else "CLK"
         root, gates, parity = level.clock_root(level.pin_net(name, pin))
