@@ -484,6 +484,72 @@ memory test lies along the south edge. Macro orientations are R0 and MY only, an
 macro pin edge has at least 8 um of rows in front of it for read registers and hold
 buffers.
 
+Spare cells
+-----------
+
+Once a level's base layers are committed, a fix or a small change in function is made in
+metal alone, from spare cells that the level already carries. They stand in clusters on a
+regular grid and are placed and fixed at the floorplan, before the first placement.
+
+- The core is cut into equal cells no wider or taller than the pitch, and a cluster stands
+  at the centre of each: 27 um and 5 x 5 points in the stripe, 35 um and 19 x 9 points at
+  the top, so that no point of the core is more than 19 um and 25 um from a grid point.
+- A point on a macro, its halo or the clock hub takes the nearest free sites instead. At
+  the top most points fall on stripes, and a cluster that then lands within 28 um of
+  another is left out, which leaves 87 clusters along the strips and channels that hold
+  the top's logic.
+- Every input of a cluster is tied low by the cluster's own tie cell, every output is left
+  open, and the clock pins of the flops and the clock gate are on the same tie net. The
+  cells and their tie nets are kept, so no stage removes, sizes or buffers them, and the
+  scan stage leaves the spare flops out of the chains.
+- The cells are named ``spare_<cluster>_<kind>_<n>`` (``get_cells spare_*``), and the
+  floorplan stage lists each with its place in ``build/<level>/spares.csv``, which the
+  stage for changes in metal alone reads.
+
+The mix follows the cells that synthesis used most, counted by function in the two
+netlists, since a fix most likely touches the same kind of logic.
+
+=================== ========= ========= ==================================================
+Cell                Stripe    Top       Reason
+=================== ========= ========= ==================================================
+INVx1               4         2         most common cell (8,511 in the stripe's netlist),
+                                        polarity fixes and delay pairs
+BUFx2               2         1         repowering and delay
+NAND2x1, NOR2x1     2 each    1 each    general gating, and NOR2 is the top's second most
+                                        common gate (1,362)
+AO21x1, OA21x2      1 each    1 each    AND-OR and OR-AND forms make up a third of the
+                                        stripe's logic (AO32, AO21, OA211) and much of the
+                                        top's (OAI22, AO32, AO331)
+AO22x1              2         1         the multiplexing gate, since the kit has no
+                                        two-input multiplexer; with a spare inverter on
+                                        the select it is one
+XOR2x2, XNOR2x2     1 each    1 each    adders and compares; the accumulators hold 2,694
+                                        full adders and 912 XOR2
+SDFHx1              3         1         the design's own flop after the scan swap; flops
+                                        are 23% of the stripe's cells and 35% of the top's
+ICGx1               1         1         the design's clock gate, for a new gated register
+TIELOx1             1         1         ties the cluster's inputs
+=================== ========= ========= ==================================================
+
+We size the spares at about 1% of the stripe's standard-cell area and more at the top,
+whose control logic (configuration, errors, abort, egress) is where a fix would most likely
+land, and whose narrow channels need more clusters to keep every cell within reach.
+
+========== ======== ======= ========== ============ ====================================
+Level      Clusters Cells   Area       Share        Reach (``make spare-reach``)
+========== ======== ======= ========== ============ ====================================
+nae_stripe 25       525     71.1 um2   0.98%        100% of logic cells within 25 um,
+                                                    farthest 21.3 um
+nae_top    87       1,131   143.3 um2  3.17%        99.77% within 25 um, farthest 28.2 um
+                                                    (an output buffer at the north edge)
+engine     \-       5,331   712.0 um2  1.14%        \-
+========== ======== ======= ========== ============ ====================================
+
+The share is of each level's own standard-cell area without fill, decaps and taps. The
+stripe's utilization is 62.92% with the spares and 62.30% without, within a point of 63%.
+These figures come from the layouts of the sign-off runs recorded in the run record on
+spare cells and the closure with them.
+
 Power
 -----
 

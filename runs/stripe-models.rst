@@ -172,3 +172,30 @@ The typical model, the falling clock edge, the stripe's internal paths beyond th
 period, and the top's own shift and capture constraints applied to the model were not
 compared here. The model was not read in the top's sign-off session itself; its shift and
 capture figures come from the stripe's hand-off constraints of those modes.
+
+Spare-cell layouts
+------------------
+
+The comparison ran again, in the router's timer only (11 min with the sign-off runs beside
+it), on the stripe layout with spare cells of the run record on spare cells and the closure
+with them, whose views carry the pin limits. Differences in ps, model figure less stripe
+figure:
+
+=============================== ======= ======= ======= ======= ======= =======
+Class and check                 func SS func FF shift   shift   capture capture
+                                                SS      FF      SS      FF
+=============================== ======= ======= ======= ======= ======= =======
+Port to register, setup         +0.7    +0.8    +3.8    +0.8    +3.8    +0.8
+Port to register, hold          -1.0    -1.1    -1.0    -1.1    -1.0    -1.1
+Register to port, setup         -1.6    -1.2    -1.6    -1.2    -1.6    -1.2
+Register to port, hold          +0.7    +0.8    +0.7    +0.8    +0.7    +0.8
+Clock pin, pulse width          -22.5   -14.0   -22.5   -14.0   -22.5   -14.0
+Clock pin, minimum period       0.0     -0.5    +100.0  +99.5   +193.5  +145.4
+Clock pin, insertion early      +0.8    +0.8    +0.8    +0.8    +0.8    +0.8
+Clock pin, insertion late       +1.1    +1.1    +1.1    +1.1    +1.1    +1.1
+=============================== ======= ======= ======= ======= ======= =======
+
+The 16 ``scan_in`` ports are again timed for setup on the stripe side only in shift and
+capture, since the func model has no setup arc there, and are counted apart. The 75 spare
+flops, whose clock pins are tied off, have no clock arrival and are left out of the
+stripe's insertion.
