@@ -49,3 +49,20 @@ $(ECO_DIR)/views.done: $(ECO_DIR)/8_route.odb $(ECO_DIR)/8_final.spef $(ECO_BASE
 	    --table $(ECO_DIR)/limits_$$role.txt || exit 1; \
 	done
 	touch $@
+
+# BAD CHANGES
+# Each must stop the stage with the fault it was made for: a lift of a cell that is no spare, and a spare input that
+# is lifted and left open.
+ECO_CASES := build/eco-cases
+.PHONY: eco-cases
+eco-cases: build/nae_stripe/8_route.odb build/nae_stripe/spares.csv
+	@mkdir -p $(ECO_CASES)
+	printf 'lift _56783_/A\n' > $(ECO_CASES)/not_spare.txt
+	printf 'lift spare_12_inv_0/A\n' > $(ECO_CASES)/open_input.txt
+	for case in not_spare:'is no spare' open_input:'leaves the input spare_12_inv_0/A open'; do \
+	  name=$${case%%:*}; fault=$${case#*:}; \
+	  if LEVEL=nae_stripe BUILD_DIR=$(ECO_CASES)/$$name BASE_DIR=build/nae_stripe CHANGE=$(ECO_CASES)/$$name.txt \
+	    $(PNR_RUN) flow/eco.tcl > $(ECO_CASES)/$$name.log 2>&1; then echo "bad change $$name passed"; exit 1; fi; \
+	  grep -q "$$fault" $(ECO_CASES)/$$name.log || { echo "bad change $$name failed without: $$fault"; exit 1; }; \
+	  echo "bad change $$name stopped the stage: $$fault"; \
+	done

@@ -30,7 +30,7 @@ for level in nae_stripe nae_top; do
 done
 
 # THE PROJECT'S OWN CHECKS
-for check in ${OWN_CHECKS:-physical-checks scan-sim-nae_stripe scan-sim-nae_top reset-sim-nae_stripe reset-sim-nae_top shift-ir-nae_stripe shift-ir-nae_top}; do
+for check in ${OWN_CHECKS:-physical-checks stripe-pin-margins handoff-stripe-models scan-sim-nae_stripe scan-sim-nae_top reset-sim-nae_stripe reset-sim-nae_top shift-ir-nae_stripe shift-ir-nae_top}; do
     step $check make $check
 done
 
