@@ -355,6 +355,46 @@ top's area of runs p2 and p3 was not kept.
      - not run
      - not measured
      - `Stripe models against the stripe's own timing <stripe-models.rst>`_
+   * - r9
+     - nae_stripe
+     - routed with spare cells, whole sign-off with --record
+     - +10.8
+     - 0.0
+     - +8.8
+     - 2
+     - 0
+     - 7,238
+     - `Spare cells and closure <r9-spare-cells.rst>`_
+   * - r9
+     - nae_top
+     - routed with spare cells, whole sign-off with --record
+     - +18.1
+     - 0.0
+     - +3.0
+     - 650
+     - 0
+     - 4,526
+     - `Spare cells and closure <r9-spare-cells.rst>`_
+   * - trial
+     - nae_stripe
+     - r9 stripe with a change in metal alone, whole sign-off
+     - +28.9 (stage's own session)
+     - 0.0
+     - -26.7 (stage's own session; sign-off +8.6)
+     - not run
+     - 0
+     - 7,238
+     - `Trial change in metal alone <eco-trial.rst>`_
+   * - sm2
+     - nae_stripe
+     - r9 layouts, models against the stripe's own timing
+     - +13.1 (stripe func SS, router's timer)
+     - not run
+     - not read
+     - not run
+     - not run
+     - not measured
+     - `Stripe models against the stripe's own timing <stripe-models.rst>`_
 
 Synthesis counts are in `Sizing <sizing.rst>`_, and excerpts of the partial sign-off runs
 in `Sign-off excerpts <signoff-excerpts.rst>`_.

@@ -5,6 +5,28 @@ Short excerpts of the sign-off runs, newest first. The check lines are as printe
 order the checks ended; notes are left out except where they qualify a result, and long
 failure lines are cut.
 
+Run r9, spare cells
+-------------------
+
+The whole runs of both levels with ``--record`` on the spare-cell layouts, and the trial
+change's run::
+
+    PASS  frozen       3 of 3 items passed, 217 s
+    PASS  rtl          7 of 7 items passed, 1695 s
+    SIGNOFF PASS nae_stripe-trial: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    PASS  ir           2 of 2 items passed, 2009 s
+    PASS  drc          3 of 3 items passed, 1732 s
+    figures: ... cell_area_um2=7238.1 power_mw=59.538 period_ns=0.6779 setup_slack_ns=0.014563 hold_slack_ns=0.008616
+    SIGNOFF PASS nae_stripe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS  electrical   19 of 19 items passed, 652 s
+    PASS  slack        54 of 54 items passed, 658 s
+    PASS  ir           2 of 2 items passed, 1606 s
+    PASS  drc          3 of 3 items passed, 4585 s
+            note: the deck ran on 410 of the die's 2048 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: ... cell_area_um2=4525.7 power_mw=500.13 period_ns=0.6779 setup_slack_ns=0.012772 hold_slack_ns=0.001122
+    SIGNOFF PASS nae_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
 Release 1.0.1
 -------------
 
