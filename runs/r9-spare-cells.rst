@@ -99,3 +99,9 @@ and a CI rehearsal) ended in ``SIGNOFF PASS nae_top: 29 passed``, with drop 1.03
 +1.1 ps at FF, is thinner than release 1.0.1's +6.9 ps. A local run of ``.ci/run`` on a
 fresh clone of ``0cc792e`` passed 23 of 23 checks in 30 minutes and rebuilt both routed
 DEFs byte for byte.
+
+While the top's run was in its drc check, ``make picture-nae_top`` found the stage stamps
+of both levels stale after the last edit of the routing script and routed them again. The
+rebuilt DEFs, netlists, GDS and stripe views are byte for byte those that the runs judged
+(the top run's report hashes its DEF and GDS, and they match), as are the DEFs of the CI
+rehearsal's clean build.
