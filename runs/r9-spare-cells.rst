@@ -16,6 +16,23 @@ of the top's within 25 um (``make spare-reach``). The sign-off's ``structure`` c
 none of them, so no ``[[allow]]`` entry was needed. The first top mix, 94 clusters of 21
 cells, came to 6.1% of the top's cell area and was cut to 13 cells a cluster.
 
+How the checks treat the spares:
+
+- Equivalence: the spares' outputs drive nothing, so no compared output or register depends
+  on them. The sign-off's ``equiv`` and ``rtl`` and the own proof of the routed stripe
+  against the RTL (``make equiv-routed-stripe``, exit 0) pass with no setting for them.
+- LVS: the spares are cells like any other, on their tie nets, and the sign-off's ``lvs``
+  passes at both levels.
+- Scan shift simulation: the chain tracer leaves spare flops out of the flops it expects on
+  the chains and out of its clock check, since their clock pins are tied off; it passes at
+  both levels from every start state.
+- Reset simulation: the spare flops are never clocked and drive no port, and the four-state
+  check of the control outputs passes at both levels.
+- Cell shares: the spares count as logic cells in every share, and the script also gives
+  their count and area and the stripe's utilization without them.
+- Floorplan and stage checks: spare flops must be on no chain, and the spares' tied clock
+  pins are the only unclocked pins allowed.
+
 Port budgets on wires
 ---------------------
 
