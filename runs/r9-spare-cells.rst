@@ -25,7 +25,7 @@ How the checks treat the spares:
   passes at both levels.
 - Scan shift simulation: the chain tracer leaves spare flops out of the flops it expects on
   the chains and out of its clock check, since their clock pins are tied off; it passes at
-  both levels from every start state.
+  both levels.
 - Reset simulation: the spare flops are never clocked and drive no port, and the four-state
   check of the control outputs passes at both levels.
 - Cell shares: the spares count as logic cells in every share, and the script also gives
