@@ -175,6 +175,10 @@ close $summary
 unset_case_analysis [get_ports scan_en]
 set arrivals [open $out_dir/arrivals.txt w]
 foreach pin [all_registers -edge_triggered -clock_pins] {
+  # Spare flops have their clock pins tied off and no arrival.
+  if {[regexp {(^|/)spare_\d+_} [get_full_name $pin]]} {
+    continue
+  }
   set clocks [lsort [lmap clock [get_property $pin clocks] {get_name $clock}]]
   set text [report_text report_arrival -digits 3 $pin]
   set found 0
