@@ -100,11 +100,18 @@ Hold buffers, stripe / top    4.15% / 6.45%      3.46% / 5.19%
 Overflow, stripe / top        8 / 1,386          2 / 650 (last global route)
 ============================= ================== ======================================
 
+Flat timing (``make flat-timing``, after the flat sessions were taught to leave the spare
+flops out) misses hold at func FF by 2.7 ps (TNS -3.3 ps) on ``key_tdata[133]`` into
+``u_ingress.u_key_skid.head_data[133]``, and by 0.5 ps on ``value_tdata[216]``. Every other
+mode and corner is met: func SS +10.7 ps setup and +16.4 ps hold, shift and capture at FF
++6.1 ps hold. The top's sign-off, which times the stripes by their models, reads +1.1 ps on
+hold. This miss is open. Group spacing was still running when the session ended.
+
 Own checks run on the r9 layouts: the cell shares, ``spare-reach`` and its two bad cases,
 ``stripe-pin-margins``, the four-state reset simulation of both levels, the scan shift
 simulation of both levels (the chain tracer first failed on the spares' tied clock pins and
 now leaves the spares out), the routed stripe's equivalence with the RTL, and the stripe
-models' comparison. Not run on them: flat timing, group spacing, the shift drop,
+models' comparison. Not run on them: group spacing (not finished), the shift drop,
 ``make handoff`` and the bad cases of the physical and hand-off checks. Those belong to the
 release run.
 
