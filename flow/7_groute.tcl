@@ -19,6 +19,7 @@ report_clock_skew > $report_dir/7_groute.skew.rpt
 estimate_parasitics -global_routing
 read_budgets_on_wires
 report_stage 7_groute_before_repair
+lower_input_hold_budgets
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
 buffer_bare_ports
 

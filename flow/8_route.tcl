@@ -16,6 +16,7 @@ detailed_route -output_drc $report_dir/8_route.drc.rpt -bottom_routing_layer M2 
 set extraction_rules $platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $extraction_rules
 read_budgets_on_wires
+lower_input_hold_budgets
 set routed_margin 0
 if {[info exists routed_setup_margin]} {
   set routed_margin $routed_setup_margin

@@ -127,6 +127,21 @@ proc read_budgets_on_wires {} {
   set_propagated_clock [all_clocks]
 }
 
+# INPUT HOLD MARGIN
+# The engine's whole-chip timing takes the port budgets' reference register among all its registers, the stripes'
+# among them, and at the fast corner that register's clock comes earlier than the one the top alone chooses (323.1
+# against 334.0 ps at func FF, run r9). The top's hold on those inputs is therefore repaired as if their minimum
+# input delays were input_hold_margin lower; the reports after repair read the constraints as written.
+proc lower_input_hold_budgets {} {
+  global input_hold_margin input_hold_ports
+  if {![info exists input_hold_margin]} {
+    return
+  }
+  foreach {clock patterns} $input_hold_ports {
+    set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$input_hold_margin}] [get_ports $patterns]
+  }
+}
+
 proc allow_delay_cells {} {
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 }

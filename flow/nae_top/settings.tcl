@@ -74,6 +74,8 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 20
 set clock_max_slew 45                  ;# at the slow corner, so that the typical one stays under 60
 set hold_margin 5                      ;# the top has no block boundary of its own to cover
+set input_hold_margin 14               ;# whole-engine timing counts these inputs from a register 10.9 ps earlier at FF
+set input_hold_ports {core_clk {query_t* key_t* value_t* result_tready mbist_start} pix_clk {pix_in[*]}}
 set stripe_clock_buffer BUFx12f_ASAP7_75t_L
 set shift_delay_buffer BUFx2_ASAP7_75t_R
 set shift_delay_buffers {4 4 3 0}        ;# per group, between the shift clock generator and the group's multiplexer
