@@ -645,3 +645,10 @@ Static IR drop                                       1.6% top and 0.8% stripe at
 
 Port budgets are counted from the mean clock arrival at the port registers, which must
 stay within 30 ps of that mean.
+
+The reference register of the port budgets depends on which registers a session sees. The
+top timed alone, with the stripes as models, takes one of its own; timed flat with the
+stripes, the engine takes a stripe register, whose clock comes 10.9 ps earlier at the fast
+corner on run r9's layouts (record: Hold on the top's inputs). The top's flow therefore
+repairs hold on its stream, result-ready, test-start and pixel inputs as if their minimum
+input delays were 14 ps lower, so that both readings meet hold.

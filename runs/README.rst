@@ -375,6 +375,16 @@ top's area of runs p2 and p3 was not kept.
      - 0
      - 4,526
      - `Spare cells and closure <r9-spare-cells.rst>`_
+   * - r10
+     - nae_top
+     - routed, hold repaired with 14 ps more on its inputs, partial sign-off of the timing group
+     - +16.3
+     - 0.0
+     - +5.5
+     - 632
+     - 0
+     - 4,548
+     - `Hold on the top's inputs <r10-input-hold.rst>`_
    * - trial
      - nae_stripe
      - r9 stripe with a change in metal alone, whole sign-off
