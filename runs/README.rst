@@ -377,7 +377,7 @@ top's area of runs p2 and p3 was not kept.
      - `Spare cells and closure <r9-spare-cells.rst>`_
    * - r10
      - nae_top
-     - routed, hold repaired with 14 ps more on its inputs, partial sign-off of the timing group
+     - routed, hold repaired with 14 ps more on its inputs, partial sign-offs of the timing group and for the record
      - +16.3
      - 0.0
      - +5.5
@@ -385,6 +385,26 @@ top's area of runs p2 and p3 was not kept.
      - 0
      - 4,548
      - `Hold on the top's inputs <r10-input-hold.rst>`_
+   * - 1.1
+     - nae_stripe
+     - release 1.1 candidate's build, whole sign-off with --release (passed)
+     - +10.8
+     - 0.0
+     - +8.8
+     - 2
+     - 0
+     - 7,238
+     - `Release 1.1 <release-1.1.rst>`_
+   * - 1.1
+     - nae_top
+     - release 1.1 candidate's build, whole sign-off with --release (passed); group spacing missed
+     - +16.3
+     - 0.0
+     - +5.5
+     - 632
+     - 0
+     - 4,548
+     - `Release 1.1 <release-1.1.rst>`_
    * - trial
      - nae_stripe
      - r9 stripe with a change in metal alone, whole sign-off

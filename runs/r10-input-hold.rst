@@ -61,10 +61,17 @@ minutes, most of it in ``clocks``) passed all eight checks of the group: slack,
 electrical, clocks, constrained, exceptions, sdc, parasitics and corners. The worst flat
 hold at func FF is now a register path, ``u_ingress.u_key_skid.head_valid`` at +5.5 ps.
 
+A second partial sign-off of the top, ``--only slack,placement,routing,power,ir`` with
+``--record`` (25 minutes on 4 cores), passed those five checks (drop 1.03% VDD and 1.02%
+VSS) and wrote the top's rows of ``runs/signoff.csv``: setup +17.5 ps, hold +5.8 ps, cell
+area 4,547.6 um2, wire 601,720 um, 500.1 mW. The other rows are run r9's.
+
 The routing stage's report of slews with the control ports free of their case analysis
 lists one pin, ``load_slew12870/A``, at 324.9 ps against 320; the sign-off's
 ``electrical`` check, which times every mode with its own case analysis, passed. It is
 not traced further.
 
 Run r10's whole sign-off runs, flat timing in shift and capture, group spacing and the
-other project checks are those of the release 1.1 run.
+other project checks are those of the release 1.1 candidate's run (`Release 1.1
+<release-1.1.rst>`_), on the same layouts: both sign-off runs pass with ``--release``,
+flat timing passes in every mode, and group spacing misses at SS in group 0.

@@ -5,6 +5,88 @@ Short excerpts of the sign-off runs, newest first. The check lines are as printe
 order the checks ended; notes are left out except where they qualify a result, and long
 failure lines are cut.
 
+Release 1.1
+-----------
+
+The whole runs of both levels with ``--release`` in the release 1.1 build (commit
+``becf453``), as printed. The stripe::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 38 s
+    PASS  grid         7 of 7 items passed, 44 s
+    PASS  macros       7 of 7 items passed, 50 s
+    PASS  size         2 of 2 items passed, 62 s
+    PASS  design       14 of 14 items passed, 63 s
+    PASS  structure    6 of 6 items passed, 67 s
+    PASS  equiv        6 of 6 items passed, 170 s
+    PASS  parasitics   3 of 3 items passed, 243 s
+    PASS  electrical   19 of 19 items passed, 243 s
+    PASS  corners      14 of 14 items passed, 248 s
+    PASS  slack        54 of 54 items passed, 248 s
+    PASS  lvs          7 of 7 items passed, 274 s
+    PASS  crossings    4 of 4 items passed, 391 s
+    PASS  routing      6 of 6 items passed, 763 s
+    PASS  bench        13 of 13 items passed, 772 s
+    PASS  coverage     3 of 3 items passed, 893 s
+    PASS  rtl          7 of 7 items passed, 900 s
+    PASS  exceptions   3 of 3 items passed, 1177 s
+    PASS  constrained  26 of 26 items passed, 1178 s
+    PASS  clocks       15 of 15 items passed, 1178 s
+    PASS  sdc          29 of 29 items passed, 1178 s
+    PASS  drc          3 of 3 items passed, 1238 s
+            note: the deck ran on 37 of the die's 182 windows; --seed draws others
+    PASS  gatesim      20 of 20 items passed, 1308 s
+    PASS  mutants      2 of 2 items passed, 1439 s
+    PASS  power        3 of 3 items passed, 1832 s
+    PASS  ir           2 of 2 items passed, 1917 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS nae_stripe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 70 s
+    PASS  structure    6 of 6 items passed, 76 s
+    PASS  design       14 of 14 items passed, 81 s
+    PASS  placement    4 of 4 items passed, 96 s
+    PASS  equiv        6 of 6 items passed, 205 s
+    PASS  parasitics   3 of 3 items passed, 214 s
+    PASS  electrical   19 of 19 items passed, 217 s
+    PASS  corners      14 of 14 items passed, 228 s
+    PASS  slack        54 of 54 items passed, 230 s
+    PASS  grid         7 of 7 items passed, 448 s
+    PASS  rtl          6 of 6 items passed, 539 s
+    PASS  bench        15 of 15 items passed, 547 s
+    PASS  coverage     3 of 3 items passed, 583 s
+    PASS  crossings    8 of 8 items passed, 583 s
+    PASS  macros       7 of 7 items passed, 615 s
+    PASS  gatesim      20 of 20 items passed, 692 s
+    PASS  power        5 of 5 items passed, 753 s
+    PASS  lvs          7 of 7 items passed, 1081 s
+    PASS  routing      6 of 6 items passed, 1122 s
+    PASS  ir           2 of 2 items passed, 1507 s
+    PASS  exceptions   3 of 3 items passed, 2148 s
+    PASS  clocks       18 of 18 items passed, 2148 s
+    PASS  constrained  26 of 26 items passed, 2148 s
+    PASS  sdc          31 of 31 items passed, 2152 s
+    PASS  mutants      2 of 2 items passed, 2215 s
+    PASS  drc          3 of 3 items passed, 3473 s
+            note: the deck ran on 410 of the die's 2048 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS nae_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Run r9, spare cells
 -------------------
 
