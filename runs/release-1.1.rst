@@ -91,7 +91,8 @@ Top, ``nae_top`` (about 58 minutes on 12 cores, beside hand-started flat session
 The other checks passed too (lock, size, structure, design, placement, parasitics,
 corners, grid, rtl, bench, coverage, crossings, macros, routing, exceptions, constrained,
 sdc, goals). Worst setup +17.5 ps in func at SS (``pix_in[218]`` into the pass-through's
-first stage, whose hold repair now also covers the input margin), worst hold +5.8 ps at FF
+first stage; the pixel inputs are among those whose hold the flow now repairs with the
+input margin, which was not traced as the cause of this figure), worst hold +5.8 ps at FF
 in every mode (``u_ingress.u_key_skid.head_valid`` to ``ready_reg``), drop 1.03% VDD and
 1.02% VSS at 500.1 mW. The release commit holds run r9's recorded rows for the top (run r10's were written by a
 partial ``--record`` run and committed after it, in ``4298d6b``); the record check compared
@@ -157,3 +158,5 @@ Not run
   the stripe's 182 windows and 410 of the top's 2,048; no run with another seed was made on
   them.
 - The engine's models against flat timing (``make handoff-models``) on these layouts.
+- The bad cases of the stripe models' comparison (``make handoff-stripe-models-cases``) on
+  these layouts.
