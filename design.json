@@ -27,6 +27,7 @@
     "rtl/nae_reset_sync.v",
     "rtl/nae_shift_clock_gen.v",
     "rtl/nae_skid_buffer.v",
+    "rtl/nae_stream_count.v",
     "rtl/nae_test_ctrl.v",
     "rtl/nae_top.v"
   ],

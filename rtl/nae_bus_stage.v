@@ -3,6 +3,7 @@ module nae_bus_stage #(
     parameter COLUMN = 0
 ) (
     input  wire         clk,
+    input  wire         test_mode,
     input  wire         reset_request,     // stripes' reset before its middle-channel register
     output wire         stripe_rst,
 
@@ -25,10 +26,13 @@ module nae_bus_stage #(
 );
 
     // RESET
+    // Kept out of the scan chains and held set in test mode, as in the egress
     reg reset_reg;
 
+    wire reset_local = reset_reg && !test_mode;
+
     always @(posedge clk) begin
-        reset_reg <= reset_request;
+        reset_reg <= reset_request || test_mode;
     end
 
     assign stripe_rst = reset_reg;
@@ -42,7 +46,7 @@ module nae_bus_stage #(
     reg         bottom_valid_reg;
 
     always @(posedge clk) begin
-        if (reset_reg) begin
+        if (reset_local) begin
             valid_reg        <= 1'b0;
             top_valid_reg    <= 1'b0;
             bottom_valid_reg <= 1'b0;
@@ -67,7 +71,7 @@ module nae_bus_stage #(
     reg [3:0] credit_reg;
 
     always @(posedge clk) begin
-        if (reset_reg)
+        if (reset_local)
             credit_reg <= 4'd0;
         else
             credit_reg <= {bottom_kv_credit, bottom_query_credit, top_kv_credit, top_query_credit};

@@ -1,9 +1,10 @@
 // Raster-order pull of finished stripe rows onto the result stream
 module nae_egress (
     input  wire          clk,
+    input  wire          test_mode,
     input  wire          reset_request,     // core reset or abort clear, before its register
     input  wire          abort_request,
-    output wire          idle,              // abort seen and no beat offered
+    output wire          idle,              // abort seen, earlier frames out, no beat offered
 
     input  wire          config_valid,
     input  wire [3:0]    config_last_band,
@@ -23,11 +24,16 @@ module nae_egress (
 );
 
     // RESET AND ABORT
+    // The reset register is kept out of the scan chains and held set in test mode, so the
+    // first edge after test exit already resets the egress, which would otherwise offer a
+    // result from the scan state.
     reg reset_reg;
     reg abort_hold;
 
+    wire reset_now = reset_reg && !test_mode;
+
     always @(posedge clk) begin
-        reset_reg  <= reset_request;
+        reset_reg  <= reset_request || test_mode;
         abort_hold <= abort_request;
     end
 
@@ -40,7 +46,7 @@ module nae_egress (
 
     nae_egress_stage u_egress_stage0 (
         .clk              (clk),
-        .rst              (reset_reg),
+        .rst              (reset_now),
         .top_row_ready    (out_row_ready[0]),
         .top_valid        (out_valid[0]),
         .top_last         (out_last[0]),
@@ -63,7 +69,7 @@ module nae_egress (
 
     nae_egress_stage u_egress_stage1 (
         .clk              (clk),
-        .rst              (reset_reg),
+        .rst              (reset_now),
         .top_row_ready    (out_row_ready[1]),
         .top_valid        (out_valid[1]),
         .top_last         (out_last[1]),
@@ -86,7 +92,7 @@ module nae_egress (
 
     nae_egress_stage u_egress_stage2 (
         .clk              (clk),
-        .rst              (reset_reg),
+        .rst              (reset_now),
         .top_row_ready    (out_row_ready[2]),
         .top_valid        (out_valid[2]),
         .top_last         (out_last[2]),
@@ -109,7 +115,7 @@ module nae_egress (
 
     nae_egress_stage u_egress_stage3 (
         .clk              (clk),
-        .rst              (reset_reg),
+        .rst              (reset_now),
         .top_row_ready    (out_row_ready[3]),
         .top_valid        (out_valid[3]),
         .top_last         (out_last[3]),
@@ -143,10 +149,12 @@ module nae_egress (
     reg [3:0]  frame_last_band;
     reg [10:0] frame_last_row;
 
-    wire frame_start = !frame_active && pending_valid;
+    // An aborted frame waits as pending behind an earlier one, which still goes out whole.
+    wire frame_start = !frame_active && pending_valid && !abort_hold;
+    wire stopped     = abort_hold && !pending_valid;
 
     always @(posedge clk) begin
-        if (reset_reg)
+        if (reset_now)
             config_valid_reg <= 1'b0;
         else
             config_valid_reg <= config_valid;
@@ -155,7 +163,7 @@ module nae_egress (
     end
 
     always @(posedge clk) begin
-        if (reset_reg)
+        if (reset_now)
             pending_valid <= 1'b0;
         else if (config_valid_reg)
             pending_valid <= 1'b1;
@@ -193,11 +201,11 @@ module nae_egress (
     wire        frame_done   = row_done && last_row && last_band;
     wire [2:0]  fifo_count   = write_pointer - read_pointer;
     wire [2:0]  reserved     = fifo_count + {1'b0, outstanding};
-    wire        issue        = frame_active && !abort_hold && (row_ready_reg & stripe) != 8'd0
+    wire        issue        = frame_active && !stopped && (row_ready_reg & stripe) != 8'd0
                                && requested != 5'd20 && outstanding != 2'd2 && reserved != 3'd4;
 
     always @(posedge clk) begin
-        if (reset_reg) begin
+        if (reset_now) begin
             row_ready_reg <= 8'd0;
             take_reg      <= 8'd0;
         end else begin
@@ -207,7 +215,7 @@ module nae_egress (
     end
 
     always @(posedge clk) begin
-        if (reset_reg) begin
+        if (reset_now) begin
             frame_active <= 1'b0;
             stripe       <= 8'd1;
             requested    <= 5'd0;
@@ -268,14 +276,14 @@ module nae_egress (
     reg  [257:0] result_a;
     reg  [257:0] result_b;
 
-    wire         can_load    = write_pointer != read_pointer && !abort_hold;
+    wire         can_load    = write_pointer != read_pointer && !stopped;
     wire         load_result = can_load && !(result_valid_a && result_valid_b);
     wire         load_b      = !result_valid_b && (result_valid_a || result_select);
     wire         present     = result_select ? result_valid_b : result_valid_a;
     wire         result_pop  = present && result_tready;
 
     always @(posedge clk) begin
-        if (reset_reg) begin
+        if (reset_now) begin
             write_pointer <= 3'd0;
             read_pointer  <= 3'd0;
         end else begin
@@ -287,7 +295,7 @@ module nae_egress (
     end
 
     always @(posedge clk) begin
-        if (reset_reg) begin
+        if (reset_now) begin
             result_valid_a <= 1'b0;
             result_valid_b <= 1'b0;
             result_select  <= 1'b0;
@@ -311,7 +319,7 @@ module nae_egress (
 
     // result_tlast and result_tuser are known from the reset on, even with no result yet.
     always @(posedge clk) begin
-        if (reset_reg) begin
+        if (reset_now) begin
             result_a[257:256] <= 2'd0;
             result_b[257:256] <= 2'd0;
         end else begin
@@ -332,11 +340,13 @@ module nae_egress (
     // ABORT STATUS
     reg idle_reg;
 
+    wire earlier_out = !frame_active && outstanding == 2'd0 && write_pointer == read_pointer;
+
     always @(posedge clk) begin
-        if (reset_reg)
+        if (reset_now)
             idle_reg <= 1'b0;
         else
-            idle_reg <= abort_hold && !result_valid_a && !result_valid_b;
+            idle_reg <= abort_hold && (!pending_valid || earlier_out) && !result_valid_a && !result_valid_b;
     end
 
     assign idle = idle_reg;

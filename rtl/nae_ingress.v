@@ -46,16 +46,18 @@ module nae_ingress (
     localparam [1:0] Q_ACTIVE = 2'd1;
     localparam [1:0] Q_ABORT  = 2'd2;      // packet held until the clear is over
 
-    localparam [1:0] KV_REALIGN = 2'd0;    // dropping pairs until a marked key
-    localparam [1:0] KV_IDLE    = 2'd1;    // frame opener held until its packet
-    localparam [1:0] KV_ACTIVE  = 2'd2;
+    localparam KV_IDLE   = 1'b0;           // frame opener held until its packet
+    localparam KV_ACTIVE = 1'b1;
 
     reg  [1:0] query_state;
-    reg  [1:0] kv_state;
+    reg        kv_state;
     wire       frame_clear = rst || clear;
 
     // INPUT SKID BUFFERS
-    wire         inputs_open = open && !clear && query_state != Q_ABORT;
+    // Between frames, and while keys and values realign, the inputs hold tready low and
+    // watch the offered beats, which AXI4-Stream keeps in place until they are taken. A
+    // packet and the first key and value beats of its frame are then taken on one edge,
+    // so a reset loses all three or none of them.
     wire         query_head_valid;
     wire [257:0] query_head;
     wire         key_head_valid;
@@ -64,13 +66,24 @@ module nae_ingress (
     wire [257:0] value_head;
     wire         query_pop;
     wire         kv_pop;
+    wire         query_open;
+    wire         key_open;
+    wire         value_open;
+    wire         query_store;
+    wire         key_store;
+    wire         value_store;
+    wire         query_room;
+    wire         key_room;
+    wire         value_room;
+    wire         kv_flush = rst || clear;
 
     nae_skid_buffer #(.WIDTH(258)) u_query_skid (
         .clk       (clk),
         .rst       (rst),
-        .open      (inputs_open),
-        .in_valid  (query_tvalid),
+        .open      (query_open),
+        .in_valid  (query_store),
         .in_ready  (query_tready),
+        .room      (query_room),
         .in_data   ({query_tuser, query_tlast, query_tdata}),
         .out_valid (query_head_valid),
         .out_pop   (query_pop),
@@ -79,10 +92,11 @@ module nae_ingress (
 
     nae_skid_buffer #(.WIDTH(258)) u_key_skid (
         .clk       (clk),
-        .rst       (rst),
-        .open      (inputs_open),
-        .in_valid  (key_tvalid),
+        .rst       (kv_flush),
+        .open      (key_open),
+        .in_valid  (key_store),
         .in_ready  (key_tready),
+        .room      (key_room),
         .in_data   ({key_tuser, key_tlast, key_tdata}),
         .out_valid (key_head_valid),
         .out_pop   (kv_pop),
@@ -91,14 +105,202 @@ module nae_ingress (
 
     nae_skid_buffer #(.WIDTH(258)) u_value_skid (
         .clk       (clk),
-        .rst       (rst),
-        .open      (inputs_open),
-        .in_valid  (value_tvalid),
+        .rst       (kv_flush),
+        .open      (value_open),
+        .in_valid  (value_store),
         .in_ready  (value_tready),
+        .room      (value_room),
         .in_data   ({value_tuser, value_tlast, value_tdata}),
         .out_valid (value_head_valid),
         .out_pop   (kv_pop),
         .out_data  (value_head)
+    );
+
+    // INPUT GATES
+    localparam [1:0] GATE_WATCH = 2'd0;    // no frame open, stray queries dropped
+    localparam [1:0] GATE_COUNT = 2'd1;    // frame open, queries counted
+    localparam [1:0] GATE_CHECK = 2'd2;    // packet taken in the frame, being decoded
+    localparam [1:0] GATE_ABORT = 2'd3;    // aborting packet held until its pair
+
+    localparam [1:0] KV_DROP  = 2'd0;      // unmarked beats dropped, a marked one waits
+    localparam [1:0] KV_WAIT  = 2'd1;      // frame done, the next beat waits
+    localparam [1:0] KV_COUNT = 2'd2;      // frame open, beats counted
+
+    reg  [1:0]  query_gate;
+    reg  [1:0]  key_gate;
+    reg  [1:0]  value_gate;
+    reg         taking_frame;
+    reg         taking_pair;
+    reg         taking_packet;
+    reg         abort_cleared;
+
+    wire query_transfer   = query_tvalid && query_tready;
+    wire key_transfer     = key_tvalid && key_tready;
+    wire value_transfer   = value_tvalid && value_tready;
+    wire query_offer  = query_tvalid && !query_tready;
+    wire key_offer    = key_tvalid && !key_tready;
+    wire value_offer  = value_tvalid && !value_tready;
+    wire inputs_ready = open && !clear;
+
+    // Packet seen at the port
+    reg        seen_packet;
+    reg [15:0] seen_width;
+    reg [15:0] seen_height;
+
+    wire seen_capture = query_tvalid && query_tuser
+                        && (query_gate == GATE_WATCH || query_gate == GATE_COUNT && query_transfer);
+
+    always @(posedge clk) begin
+        if (rst)
+            seen_packet <= 1'b0;
+        else
+            seen_packet <= query_gate == GATE_WATCH && query_offer && query_tuser;
+        if (seen_capture) begin
+            seen_width  <= query_tdata[15:0];
+            seen_height <= query_tdata[31:16];
+        end
+    end
+
+    wire [6:0]  seen_units      = seen_width[11:5];
+    wire [14:0] seen_product    = seen_units * 8'd205;
+    wire [4:0]  seen_bands      = seen_product[14:10];
+    wire        seen_legal      = seen_width[4:0] == 5'd0 && seen_width[15:12] == 4'd0
+                                  && seen_units != 7'd0 && seen_units <= 7'd80
+                                  && seen_bands * 3'd5 == seen_units
+                                  && seen_height[15:11] == 5'd0 && seen_height[10:0] >= 11'd7;
+    wire [3:0]  seen_last_band  = seen_bands[3:0] - 4'd1;
+    wire [10:0] seen_last_row   = seen_height[10:0] - 11'd1;
+
+    // Input counts
+    reg  [7:0]  query_count_column;
+    reg  [10:0] query_count_row;
+    reg  [3:0]  query_count_band;
+    reg  [10:0] query_count_last_row;
+    reg  [3:0]  query_count_last_band;
+    wire        query_count_end = query_count_column == 8'd159 && query_count_row == query_count_last_row
+                                  && query_count_band == query_count_last_band;
+
+    wire key_ends;
+    wire value_ends;
+
+    // Take decisions, each raising tready for the next edge
+    wire key_opener    = key_offer && (key_gate == KV_WAIT || key_gate == KV_DROP && key_tuser);
+    wire value_opener  = value_offer && (value_gate == KV_WAIT || value_gate == KV_DROP && value_tuser);
+    wire start_frame   = inputs_ready && query_gate == GATE_WATCH && seen_packet && seen_legal
+                         && query_offer && key_opener && value_opener
+                         && query_room && key_room && value_room;
+    wire start_pair    = inputs_ready && query_gate == GATE_ABORT && abort_cleared
+                         && key_offer && key_tuser && key_gate == KV_DROP
+                         && value_offer && value_tuser && value_gate == KV_DROP
+                         && key_room && value_room;
+    wire take_illegal  = inputs_ready && query_gate == GATE_WATCH && seen_packet && !seen_legal
+                         && query_offer;
+    wire drop_query    = inputs_ready && query_gate == GATE_WATCH && query_offer && !query_tuser;
+    wire kv_unchecked  = query_gate != GATE_CHECK && !(query_gate == GATE_COUNT && query_transfer && query_tuser);
+    wire drop_key      = inputs_ready && kv_unchecked && key_gate == KV_DROP && key_offer && !key_tuser;
+    wire drop_value    = inputs_ready && kv_unchecked && value_gate == KV_DROP && value_offer && !value_tuser;
+    wire query_counted = inputs_ready && query_gate == GATE_COUNT
+                         && !(query_transfer && (query_tuser || query_count_end));
+    wire key_counted   = inputs_ready && kv_unchecked && key_gate == KV_COUNT && !(key_transfer && key_ends);
+    wire value_counted = inputs_ready && kv_unchecked && value_gate == KV_COUNT && !(value_transfer && value_ends);
+
+    assign query_open  = query_counted || start_frame || take_illegal || drop_query;
+    assign key_open    = key_counted || start_frame || start_pair || drop_key;
+    assign value_open  = value_counted || start_frame || start_pair || drop_value;
+
+    // Dropped beats complete their transfer but are not stored
+    assign query_store = query_tvalid && (query_gate == GATE_COUNT || taking_frame || taking_packet);
+    assign key_store   = key_tvalid && (key_gate == KV_COUNT || taking_frame || taking_pair);
+    assign value_store = value_tvalid && (value_gate == KV_COUNT || taking_frame || taking_pair);
+
+    wire frame_taken = taking_frame && query_transfer;
+    wire pair_taken  = taking_pair && key_transfer;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            taking_frame  <= 1'b0;
+            taking_pair   <= 1'b0;
+            taking_packet <= 1'b0;
+        end else begin
+            taking_frame  <= start_frame;
+            taking_pair   <= start_pair;
+            taking_packet <= take_illegal;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            query_gate    <= GATE_WATCH;
+            abort_cleared <= 1'b0;
+        end else begin
+            case (query_gate)
+                GATE_WATCH:
+                    if (frame_taken)
+                        query_gate <= GATE_COUNT;
+                GATE_COUNT:
+                    if (query_transfer && query_tuser)
+                        query_gate <= GATE_CHECK;
+                    else if (query_transfer && query_count_end)
+                        query_gate <= GATE_WATCH;
+                GATE_CHECK:
+                    query_gate <= seen_legal ? GATE_ABORT : GATE_COUNT;
+                default:
+                    if (pair_taken)
+                        query_gate <= GATE_COUNT;
+            endcase
+            if (query_gate != GATE_ABORT || pair_taken)
+                abort_cleared <= 1'b0;
+            else if (clear)
+                abort_cleared <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (frame_taken || pair_taken) begin
+            query_count_column    <= 8'd0;
+            query_count_row       <= 11'd0;
+            query_count_band      <= 4'd0;
+            query_count_last_row  <= seen_last_row;
+            query_count_last_band <= seen_last_band;
+        end else if (query_gate == GATE_COUNT && query_transfer && !query_tuser) begin
+            if (query_count_column == 8'd159) begin
+                query_count_column <= 8'd0;
+                if (query_count_row == query_count_last_row) begin
+                    query_count_row  <= 11'd0;
+                    query_count_band <= query_count_band + 4'd1;
+                end else begin
+                    query_count_row <= query_count_row + 11'd1;
+                end
+            end else begin
+                query_count_column <= query_count_column + 8'd1;
+            end
+        end
+    end
+
+    wire abort_taken = query_gate == GATE_CHECK && seen_legal;
+
+    nae_stream_count u_key_count (
+        .clk         (clk),
+        .rst         (rst),
+        .open_frame  (frame_taken || pair_taken),
+        .abort       (abort_taken),
+        .take        (key_transfer),
+        .last_row    (seen_last_row),
+        .last_band   (seen_last_band),
+        .ends        (key_ends),
+        .state       (key_gate)
+    );
+
+    nae_stream_count u_value_count (
+        .clk         (clk),
+        .rst         (rst),
+        .open_frame  (frame_taken || pair_taken),
+        .abort       (abort_taken),
+        .take        (value_transfer),
+        .last_row    (seen_last_row),
+        .last_band   (seen_last_band),
+        .ends        (value_ends),
+        .state       (value_gate)
     );
 
     wire [255:0] query_data  = query_head[255:0];
@@ -232,7 +434,7 @@ module nae_ingress (
     reg  [7:0]  busy_mask;
     reg         prefer_kv;
 
-    wire query_pixel_ok = query_state == Q_ACTIVE && query_head_valid && !query_user
+    wire query_pixel_ok = query_state == Q_ACTIVE && query_gate != GATE_ABORT && query_head_valid && !query_user
                           && (query_stripe & ~has_query_pixel) == 8'd0;
     wire config_ok      = query_state == Q_IDLE && packet_ready && packet_legal
                           && !pending_valid && &has_query_beat;
@@ -329,7 +531,9 @@ module nae_ingress (
     assign bus_data  = bus_data_reg;
 
     // QUERY STREAM
-    wire query_drop = query_state == Q_IDLE && query_head_valid && !query_user;
+    // Queries of an aborted frame still in the buffer ahead of the packet are dropped.
+    wire query_drop = query_gate == GATE_ABORT && query_state == Q_ACTIVE && query_head_valid && !query_user
+                      && !(busy && !busy_kv);
     wire abort_now  = query_state == Q_ACTIVE && packet_ready && packet_legal;
 
     assign query_pop = query_sent || start_config || query_drop || packet_illegal;
@@ -368,20 +572,13 @@ module nae_ingress (
     end
 
     // KEY AND VALUE STREAM
-    wire kv_drop       = kv_state == KV_REALIGN && query_state != Q_ABORT && pair_valid && !key_user;
-    wire kv_aligned    = kv_state == KV_REALIGN && query_state != Q_ABORT && pair_valid && key_user;
     wire kv_open_frame = kv_state == KV_IDLE && pending_valid;
-    wire nothing_held  = query_state == Q_IDLE && kv_state == KV_IDLE && !pending_valid;
 
-    assign kv_pop = kv_sent || kv_drop;
+    assign kv_pop = kv_sent;
 
     always @(posedge clk) begin
         if (frame_clear) begin
-            kv_state <= KV_REALIGN;
-        end else if (kv_aligned) begin
             kv_state <= KV_IDLE;
-        end else if (packet_illegal && nothing_held) begin
-            kv_state <= KV_REALIGN;
         end else if (kv_open_frame) begin
             kv_state <= KV_ACTIVE;
         end else if (kv_sent && kv_frame_end) begin

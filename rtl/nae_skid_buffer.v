@@ -7,6 +7,7 @@ module nae_skid_buffer #(
     input  wire             open,         // 0 closes the input
     input  wire             in_valid,
     output wire             in_ready,
+    output wire             room,         // ready next cycle if open
     input  wire [WIDTH-1:0] in_data,
     output wire             out_valid,
     input  wire             out_pop,
@@ -22,6 +23,8 @@ module nae_skid_buffer #(
     wire take      = in_valid && in_ready;
     wire head_free = !head_valid || out_pop;
 
+    assign room = head_free || !(skid_valid || take);
+
     always @(posedge clk) begin
         if (rst) begin
             ready_reg  <= 1'b0;
@@ -34,7 +37,7 @@ module nae_skid_buffer #(
             end else if (take) begin
                 skid_valid <= 1'b1;
             end
-            ready_reg <= open && (head_free ? 1'b1 : !(skid_valid || take));
+            ready_reg <= open && room;
         end
     end
 

@@ -25,12 +25,16 @@ module nae_stripe #(
 );
 
     // PIN REGISTERS
+    // The reset register stays out of the scan chains and is held set in test mode, so
+    // the first edge after test exit already resets the stripe.
     reg       rst_reg;
     reg [2:0] stripe_id_reg;
     reg       mbist_start_reg;
 
+    wire rst_local = rst_reg && !test_mode;
+
     always @(posedge clk) begin
-        rst_reg         <= rst;
+        rst_reg         <= rst || test_mode;
         stripe_id_reg   <= stripe_id;
         mbist_start_reg <= mbist_start;
     end
@@ -61,7 +65,7 @@ module nae_stripe #(
 
     stripe_input u_input (
         .clk                  (clk),
-        .rst                  (rst_reg),
+        .rst                  (rst_local),
         .scan_en              (scan_en),
         .stripe_id            (stripe_id_reg),
         .in_valid             (in_valid),
@@ -129,7 +133,7 @@ module nae_stripe #(
 
     stripe_schedule u_schedule (
         .clk                  (clk),
-        .rst                  (rst_reg),
+        .rst                  (rst_local),
         .scan_en              (scan_en),
         .stripe_id            (stripe_id_reg),
         .config_pending       (config_pending),
@@ -194,7 +198,7 @@ module nae_stripe #(
         for (l = 0; l < LANES; l = l + 1) begin : g_lane
             lane_attend u_lane (
                 .clk       (clk),
-                .rst       (rst_reg),
+                .rst       (rst_local),
                 .sp_valid  (sp_valid[l]),
                 .sp_key    (sp_key[64*l +: 64]),
                 .sp_query  (sp_query[64*l +: 64]),
@@ -215,7 +219,7 @@ module nae_stripe #(
     // OUTPUT
     stripe_output u_output (
         .clk               (clk),
-        .rst               (rst_reg),
+        .rst               (rst_local),
         .scan_en           (scan_en),
         .out_take          (out_take),
         .out_row_ready     (out_row_ready),
@@ -250,7 +254,7 @@ module nae_stripe #(
 
     stripe_mbist u_mbist (
         .clk         (clk),
-        .rst         (rst_reg),
+        .rst         (rst_local),
         .start       (mbist_start_reg),
         .done        (mbist_done),
         .fail        (mbist_fail),

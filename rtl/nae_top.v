@@ -163,6 +163,7 @@ module nae_top (
 
     nae_bus_stage #(.COLUMN(0)) u_bus_stage0 (
         .clk                 (core_clk),
+        .test_mode           (test_mode),
         .reset_request       (block_reset),
         .stripe_rst          (stripe_rst[0]),
         .in_valid            (ingress_valid),
@@ -184,6 +185,7 @@ module nae_top (
 
     nae_bus_stage #(.COLUMN(1)) u_bus_stage1 (
         .clk                 (core_clk),
+        .test_mode           (test_mode),
         .reset_request       (block_reset),
         .stripe_rst          (stripe_rst[1]),
         .in_valid            (stage0_valid),
@@ -205,6 +207,7 @@ module nae_top (
 
     nae_bus_stage #(.COLUMN(2)) u_bus_stage2 (
         .clk                 (core_clk),
+        .test_mode           (test_mode),
         .reset_request       (block_reset),
         .stripe_rst          (stripe_rst[2]),
         .in_valid            (stage1_valid),
@@ -226,6 +229,7 @@ module nae_top (
 
     nae_bus_stage #(.COLUMN(3)) u_bus_stage3 (
         .clk                 (core_clk),
+        .test_mode           (test_mode),
         .reset_request       (block_reset),
         .stripe_rst          (stripe_rst[3]),
         .in_valid            (stage2_valid),
@@ -448,6 +452,7 @@ module nae_top (
     // EGRESS
     nae_egress u_egress (
         .clk              (core_clk),
+        .test_mode        (test_mode),
         .reset_request    (block_reset),
         .abort_request    (abort_request),
         .idle             (egress_idle),
