@@ -35,7 +35,7 @@ set macro_pad_length 0.528              ;# V4 pads on the macros' M4 bars, past 
 set scan_chains 16
 set scan_max_length 700
 set scan_order columns                 ;# chains rise from the south edge and come back
-set scan_exclude {spare_*}
+set scan_exclude {rst_reg* spare_*}
 set scan_groups {{stripe * 16}}         ;# name, flops, chains
 set scan_port_in scan_in
 set scan_port_out scan_out

@@ -47,7 +47,7 @@ set bump_pad 24.0                        ;# each bump feeds the M9 straps of its
 set scan_chains 16
 set scan_max_length 700
 set scan_order rows                    ;# chains leave from the east edge and come back
-set scan_exclude {*reset_sync* *shift_clock_gen* spare_*}
+set scan_exclude {*reset_sync* *shift_clock_gen* u_egress.reset_reg* u_bus_stage*.reset_reg* spare_*}
 set scan_groups {{passthru u_passthru* 2} {core * 14}}  ;# name, flops, chains
 set scan_port_in scan_in
 set scan_port_out scan_out
@@ -74,8 +74,8 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 20
 set clock_max_slew 45                  ;# at the slow corner, so that the typical one stays under 60
 set hold_margin 5                      ;# the top has no block boundary of its own to cover
-set input_hold_margin 14               ;# whole-engine timing counts these inputs from a register 10.9 ps earlier at FF
-set input_hold_ports {core_clk {query_t* key_t* value_t* result_tready mbist_start} pix_clk {pix_in[*]}}
+set input_hold_margin 14               ;# whole-engine timing counts core inputs from a stripe register 10.9 ps earlier at FF
+set input_hold_ports {core_clk {query_t* key_t* value_t* result_tready mbist_start}}
 set stripe_clock_buffer BUFx12f_ASAP7_75t_L
 set shift_delay_buffer BUFx2_ASAP7_75t_R
 set shift_delay_buffers {4 4 3 0}        ;# per group, between the shift clock generator and the group's multiplexer
