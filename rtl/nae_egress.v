@@ -332,7 +332,9 @@ module nae_egress (
 
     wire [257:0] result_port = result_select ? result_b : result_a;
 
-    assign result_tvalid = present;
+    // Before the first edge after test exit the result registers still hold the scan state, which the held
+    // reset register keeps off the port.
+    assign result_tvalid = present && !reset_now;
     assign result_tdata  = result_port[255:0];
     assign result_tlast  = result_port[256];
     assign result_tuser  = result_port[257];
