@@ -43,6 +43,26 @@ if {[info exists shift_delay_buffers]} {
   }
 }
 
+# The pixel multiplexer takes group 0's shift clock too, but the pixel tree is far smaller than the trees of
+# group 0's two stripes, so its flops would arrive up to 160 ps ahead of the group's mean at SS. Buffers in
+# front of its test input alone bring them into the window.
+if {[info exists pixel_shift_delay_buffers]} {
+  set block [ord::get_db_block]
+  set mux_input [$block findITerm u_clock_hub.u_pixel_clock_mux.u_mux/B1]
+  set mux_cell [get_cells u_clock_hub.u_pixel_clock_mux.u_mux]
+  lassign [[$mux_input getInst] getLocation] mux_x mux_y
+  set location [list [expr {$mux_x / double([$block getDbUnitsPerMicron])}] \
+    [expr {$mux_y / double([$block getDbUnitsPerMicron])}]]
+  unset_dont_touch $mux_cell
+  for {set index 0} {$index < $pixel_shift_delay_buffers} {incr index} {
+    insert_buffer -buffer_cell $shift_delay_buffer -load_pins [get_pins u_clock_hub.u_pixel_clock_mux.u_mux/B1] \
+      -location $location -buffer_name pixel_shift_delay_$index -net_name pixel_shift_delay_$index
+  }
+  set_dont_touch $mux_cell
+  set_dont_touch [get_cells -quiet pixel_shift_delay_*]
+  puts "SHIFT DELAY: the pixel multiplexer takes group 0's shift clock through $pixel_shift_delay_buffers more buffers"
+}
+
 # STRIPE CLOCK PINS
 # Each stripe's tree was built for the edge that a BUFx4 gives at its clk pin, and its views give that edge as the
 # pin's max_transition. A leaf that also drives flops, or reaches the pin over a long wire, gives a slower edge, so

@@ -58,23 +58,60 @@ if {[info exists slew_fix_buffer]} {
   set index 0
   foreach {line pin_name} $over {
     set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+    if {$iterm eq "NULL"} {
       continue
     }
     set net [$iterm getNet]
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
+    if {$driver eq "NULL" || [$net getName] in $touched} {
+      continue
+    }
+    # A slow input takes the buffer alone. A slow output, such as a stripe pin, has its whole wire split.
+    set loads {}
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    } else {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads $load
+        }
+      }
+    }
+    if {![llength $loads]} {
       continue
     }
     if {!$index} {
       global_route -start_incremental
     }
-    lassign [[$driver getInst] getLocation] driver_x driver_y
-    lassign [[$iterm getInst] getLocation] load_x load_y
+    set box [$driver getBBox]
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set load_x 0
+    set load_y 0
+    set load_pins {}
+    foreach load $loads {
+      set box [$load getBBox]
+      set load_x [expr {$load_x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $loads]}]
+      set load_y [expr {$load_y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $loads]}]
+      lappend load_pins [get_pins [$load getName]]
+    }
     set location [list [expr {($driver_x + $load_x) / 2.0 / $units}] [expr {($driver_y + $load_y) / 2.0 / $units}]]
+    # Kept cells, such as the scan output drivers, are released while the buffer goes in.
+    set kept {}
+    foreach load $loads {
+      if {[[$load getInst] isDoNotTouch]} {
+        lappend kept [get_cells [[$load getInst] getName]]
+      }
+    }
+    if {[llength $kept]} {
+      unset_dont_touch $kept
+    }
     odb::dbWire_destroy [$net getWire]
-    insert_buffer -buffer_cell $slew_fix_buffer -load_pins [get_pins $pin_name] -location $location \
+    insert_buffer -buffer_cell $slew_fix_buffer -load_pins $load_pins -location $location \
       -buffer_name slew_fix_$index -net_name slew_fix_$index
+    if {[llength $kept]} {
+      set_dont_touch $kept
+    }
     lappend touched [$net getName]
     incr index
   }
