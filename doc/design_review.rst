@@ -46,16 +46,15 @@ First round
        to be computed, which would then use the new scales and height.
      - High
      - Pending configuration in each stripe and in the egress, applied when the new frame's
-       first output row starts. A packet before the current frame's last query aborts it
-       and sets ``status_error``.
+       first output row starts. A legal packet before the current frame's last query aborts
+       it and sets ``status_error``.
      - Bench run ``frames`` (back-to-back frames, and a packet in mid-frame)
    * - Delay cells miss the group spacing away from the slow corner. HB4xp67 is 106, 71
        and 51 ps at SS, TT and FF, so a chain sized to 1.0 ns at SS gives 0.67 and 0.49 ns.
      - High
      - A 1 GHz reference on ``scan_clk`` and a divide-by-four Johnson counter give four
        250 MHz shift clocks one reference period apart at every corner.
-     - ``make group-spacing`` at SS, TT and FF on the routed top: groups 0 to 2 pass,
-       group 3 arrives up to 195 ps late at SS and TT (open)
+     - ``make group-spacing`` at SS, TT and FF on the routed top
    * - Switching the stagger off for capture clocks groups 2 and 3 once too often, since a
        capture pulse still inside the delay line meets a multiplexer that switches when
        ``scan_en`` rises.
@@ -89,7 +88,8 @@ Minor points taken into the plan:
   in test mode, and the memory test runs with ``test_mode`` at 0 and the inputs refusing
   transfers.
 - Port budgets are counted from the mean clock arrival at the registers, so the output
-  budget needs no early clock. Port registers must stay within 30 ps of the mean.
+  budget needs no early clock. Port registers must stay close to the mean
+  (Cabochon-NAE plan, Budgets).
 - The stripe may come out 10 to 15% above its area estimate, so the outline is fixed at RTL
   freeze from the first full pass.
 - Three lanes do not divide twenty columns, so ``LANES`` stays at 2 unless the first

@@ -25,8 +25,12 @@ status_error   out   1     clk        sticky error flag, cleared only by a core 
 Input streams (west edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The three inputs are AXI4-Stream slaves with independent handshakes. A transfer
-happens on a rising edge of ``clk`` where ``tvalid`` and ``tready`` are both high.
+The three inputs are AXI4-Stream slaves. A transfer happens on a rising edge of ``clk``
+where ``tvalid`` and ``tready`` are both high. Within a frame the three handshakes are
+independent, and the engine pairs keys with values inside. A frame's configuration packet
+is taken on the same edge as the frame's first key and value beats, and after a frame's
+last key or value beat that input refuses transfers until the next packet is taken
+(specification, Errors).
 
 ================ ===== ===== ===== =======================================================
 Port             Dir   Width Clock Meaning
@@ -172,20 +176,27 @@ by the stripe and is not visible at the engine's ports apart from throughput.
 Configuration against the frame in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A configuration packet that arrives after the last query of the current frame is held as
+A legal configuration packet that arrives after the last query of the current frame opens
+the next frame, together with that frame's first key and value beats, and is held as
 pending in every stripe and in the egress. The previous frame is finished with its own
-scales and size, and the new values apply from the new frame's first output row. A packet
-that arrives before the current frame's last query aborts that frame, as the specification
-describes under Errors. Key and value beats of the new frame are not accepted before its
-packet.
+scales and size, and the new values apply from the new frame's first output row. A legal
+packet that arrives before the current frame's last query aborts that frame, as the
+specification describes under Abort. An illegal packet is ignored, also while a frame is in
+flight or its configuration pending. Key and value beats of a frame are not accepted
+before its packet.
 
 Resets against traffic
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Transfers that complete before a reset takes effect are lost. While a domain is in reset,
-its inputs refuse transfers (``tready`` low) and its outputs are not valid
-(``result_tvalid`` low, ``pix_out`` zero). The timing of each reset is in the
-specification under Resets.
+Transfers that complete before a reset takes effect are lost. A core reset loses a frame's
+packet together with the frame's first key and value beats, or neither, since they are
+taken on one edge. While a domain is in reset, its inputs refuse transfers (``tready``
+low) and its outputs are not valid (``result_tvalid`` low, ``pix_out`` zero). After a
+test-mode exit this holds from the first edge of each clock on, and before that edge
+``result_tvalid`` and ``pix_out`` show the scan state (specification, Test entry and exit).
+After the reset tail the inputs drop beats until the next packet and marked key and value
+beats, which open a new frame (specification, Realignment). The timing of each reset is in
+the specification under Resets.
 
 Memory test
 ~~~~~~~~~~~

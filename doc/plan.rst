@@ -64,12 +64,16 @@ result        ``160b`` to ``160b+159``                                      160
 ``tlast`` is set on the last beat of every band row on all four streams. ``key_tuser``
 and ``value_tuser`` are set on the first key and value beat of a frame, and
 ``result_tuser`` on the first result beat of a frame. Every frame opens with one
-configuration packet on the query stream.
+configuration packet on the query stream. The ingress takes a legal packet that opens a
+frame on the same edge as a key beat and a value beat, the frame's first pair, so a source
+offers each frame's first key and value beats with its packet. None of the three is taken
+while it waits for the others.
 
 Configuration packet
 ~~~~~~~~~~~~~~~~~~~~
 
-The packet is one query beat with ``query_tuser`` and ``query_tlast`` set.
+The packet is one query beat with ``query_tuser`` and ``query_tlast`` set. The ingress
+recognizes a packet by ``query_tuser`` alone and does not check its ``query_tlast``.
 
 ============ ============== ============================================================
 Bits         Field          Meaning
@@ -82,7 +86,8 @@ Bits         Field          Meaning
 ============ ============== ============================================================
 
 A packet whose width or height is outside the legal range sets ``status_error`` and is
-otherwise ignored.
+otherwise ignored, also while a frame is in flight or a configuration is pending. It opens
+no frame and takes no key or value beat with it.
 
 Lead of keys and values
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -104,7 +109,7 @@ neighbors ``j`` of its window (in any order, since every step below is independe
 it):
 
 1. Dot product. ``s_j = sum over c of q[c] * k_j[c]``, for the eight signed channels of
-   the head. ``s_j`` lies in -130,048 to 131,072 (18 bits signed).
+   the head. ``s_j`` lies in -130,048 to 131,072 (19 bits signed).
 2. Scaled score. ``t_j = (s_j * score_scale) >>> 6`` (20 bits signed).
 3. Maximum. ``m = max over j of t_j``.
 4. Exponent. ``d_j = m - t_j`` is at least 0. With ``i = d_j >> 4``, ``f = d_j & 15``,
@@ -144,40 +149,92 @@ engine goes on as described in each case.
 =========================================== ===============================================
 Event                                       What the engine does
 =========================================== ===============================================
-Packet before the current frame's last      Aborts the frame (below) and starts the new one
-query                                       with this packet
-Packet with illegal width or height         Ignores the packet. If no frame is in flight,
-                                            queries, keys and values are discarded until a
-                                            legal packet and its marked key and value beat
+A legal packet before the current frame's   Aborts the frame (below) and starts the new one
+last query                                  with this packet
+Packet with illegal width or height         Ignores the packet, also in mid-frame or with a
+                                            configuration pending. In mid-frame the three
+                                            inputs refuse transfers at the two edges after
+                                            its transfer and then go on. A source sends no
+                                            keys or values for such a frame, since the next
+                                            legal packet is taken with the first key and
+                                            value beats that wait at the inputs
 ``tlast`` set where the count does not end  Goes on by its own count, so the beat is taken
 a band row, or clear where it does          as if ``tlast`` were right
-``key_tuser`` and ``value_tuser`` differ,   Goes on by its own count and takes the beat as
-or either is set on a beat that does not    data
-open a frame
+``key_tuser`` or ``value_tuser`` set on a   Goes on by its own count and takes the beat as
+beat that does not open a frame, or clear   data
+on a beat that opens a frame (outside
+realignment)
 =========================================== ===============================================
 
-The ingress takes a key beat and a value beat only together, so the two streams never
-slip against each other. It counts band rows and columns from the configuration and never
-trusts ``tlast`` or ``tuser`` for position, apart from the realignment below.
+``status_error`` rises at the edge at which the ingress starts to pass a faulty beat on to
+the stripes, or at the second edge after a faulty packet reaches the head of the ingress's
+query buffer. Either follows every beat taken before it on the same input, so the delay
+from the transfer depends on the traffic ahead (credits, and for an aborting packet the
+aborted frame's own packet if that has not yet been passed on). With nothing ahead and
+credits free, it is one edge after a beat's transfer and two after a packet's.
+
+Each input counts its own frame's beats from the configuration. Within a frame the key and
+value handshakes are independent, and the ingress pairs the two streams inside, at the
+heads of their input buffers. After a frame's last key beat the key input refuses
+transfers until the next packet is taken, and the value input likewise, so no key or value
+beat of a frame is taken before its packet. After a frame's last query the query input
+takes and drops queries without ``query_tuser``, at most one every other cycle, and holds a
+legal packet until its pair is offered. The ingress never trusts ``tlast`` or ``tuser`` for
+position, apart from the realignment below.
 
 Abort
 ~~~~~
 
-A packet that arrives before the last query of the frame in flight aborts that frame. The
-ingress sets ``status_error``, closes all three inputs and holds the packet. The egress
-finishes any result beat already offered on the result port and offers no more. The top
-then clears the stripes, the distribution bus, the egress and the ingress counters for 16
-cycles, as a core reset does, but keeps ``status_error``. The held packet then starts the
-new frame. Results of the aborted frame that were not yet offered are lost.
+A legal packet taken before the last query of the frame in flight aborts that frame (the
+victim). From the edge after the packet's transfer all three inputs refuse transfers. The
+abort takes effect at the decode (``D`` below), two edges after the packet reaches the head
+of the ingress's query buffer. The ingress drops the victim's queries still ahead of it, one
+a cycle once no query is being passed on. The table counts edges from the packet's transfer.
+
+======================== =================================================================
+Edge                     Event
+======================== =================================================================
+1                        All three inputs refuse transfers.
+2 at the earliest (D)    ``status_error`` rises.
+3 at the earliest        The key and value inputs each take and drop the victim's beats
+                         without ``tuser``, at most one every other cycle, and hold a beat
+                         with ``tuser``. An input whose buffer is full waits for room,
+                         which after D only the clear makes.
+D + 3 at the earliest    The clear starts, once the egress has delivered every frame
+                         before the victim and the result beats already in its two result
+                         registers have been taken. It resets the stripes, the
+                         distribution bus, the egress and the ingress counters for 16
+                         cycles, as a core reset does, but keeps ``status_error``. The
+                         inputs refuse transfers during the clear.
+D + 21 at the earliest   The key and value inputs go on dropping the victim's remaining
+                         beats, then take a marked key beat and a marked value beat on one
+                         edge, the new frame's first pair. The held packet gives the new
+                         frame's configuration.
+pair + 2 at the earliest The query input takes the new frame's first query.
+======================== =================================================================
+
+From the decode on, the egress delivers every frame before the victim whole, then offers
+the result beats already in its two result registers and no more. Until then it goes on
+delivering the victim's results. Results of the victim that were not yet offered are
+lost. With ``result_tready`` low, the clear waits for the consumer.
+
+After an aborting packet a source may send the victim's remaining key and value beats and
+then the new frame's, first pair first. The victim's first pair always went with the
+victim's packet. The new frame's first pair may be offered as soon as the packet has been
+taken, but no key or value beat of the new frame may be offered before, not even in the
+cycle of the packet's transfer. While the victim's count is open such a beat is taken as
+the victim's, and the new frame never starts.
 
 Realignment
 ~~~~~~~~~~~
 
-After a core reset or an abort the key and value streams may still be in the middle of a
-frame. The ingress accepts and drops key and value beats until one with ``key_tuser``
-set, and holds that beat until the configuration of its frame has been accepted. After a
-core reset it also drops queries until a configuration packet. The first beats after
-realignment are thus the first pixel of a new frame on every stream.
+After a core reset the streams may still be in the middle of a frame. Once the reset tail
+is over, the query input takes and drops queries up to a packet, and the key and value
+inputs each take and drop beats up to their own first beat with ``tuser`` set. Dropped
+beats are taken at most every other cycle. The packet and the two marked beats then wait
+and are taken together, as at any frame start, so each stream realigns on its own mark and
+the first beats taken are the first pixel of a new frame on every stream. A core reset
+loses a frame's packet together with its first pair, or neither.
 
 Resets
 ------
@@ -208,7 +265,10 @@ A transfer accepted before the core reset takes effect is lost. The egress takes
 reset one register later than the ingress, so a result beat offered in the first four
 edges may still complete, and it is a correct result of the frame in flight. The stripes take their
 reset two cycles after the ingress, through one register in the middle channel and one at
-the stripe pin, and the nine-cycle tail covers that and the credit counts. The memory
+the stripe pin, and the nine-cycle tail covers that and the credit counts. These reset
+registers, in the egress, in each bus stage and at each stripe's pin, are held set in test
+mode and are not on the scan chains, so the first edge after a test-mode exit resets the
+egress, the bus and the stripes too. The memory
 test request is sampled in the eighth cycle of the tail, so that its answer reaches the
 input ready flops before they open (see Test). The two resets are
 independent and may overlap in any way.
@@ -343,14 +403,15 @@ Every chain therefore stays inside one stripe or inside the top.
 Test
 ----
 
-Every flop is on a scan chain except the reset synchronizer stages and the shift clock
-generator. Each stripe has sixteen chains and the top has sixteen, none longer than 700
-flops. The 774 pass-through flops take group 0's clock in test mode and fill two top
-chains of their own. Scan flops are swapped after the floorplan and stitched by location
-after the first global placement. Clock gates sit in a wrapper around the ASAP7 ICG cell
-with ``scan_en`` on its test enable, and the synchronized reset opens every clock gate so
-that no flop misses it. In test mode the macros are disabled and their read data is forced
-to zero before the read registers, so capture sees no unknown value.
+Every flop is on a scan chain except the reset synchronizer stages, the reset registers of
+the egress, the bus stages and the stripes, and the shift clock generator. Each stripe has
+sixteen chains and the top has sixteen, none longer than 700 flops. The 774 pass-through
+flops take group 0's clock in test mode and fill two top chains of their own. Scan flops
+are swapped after the floorplan and stitched by location after the first global
+placement. Clock gates sit in a wrapper around the ASAP7 ICG cell with ``scan_en`` on its
+test enable, and the synchronized reset opens every clock gate so that no flop misses it.
+In test mode the macros are disabled and their read data is forced to zero before the read
+registers, so capture sees no unknown value.
 
 Test entry and exit
 ~~~~~~~~~~~~~~~~~~~
@@ -402,10 +463,15 @@ the engine, since none of these moves is timed.
 least two shift cycles (eight reference pulses) before step 5. The synchronized resets are
 held inactive in test mode, yet both synchronizers, which take group 0's shift clock there,
 then hold the reset when ``test_mode`` falls, so the first edge of each clock after the exit
-already resets the engine. Without that, the first two edges would run the engine from the
-scan state. The reset is then held as the Resets section requires, and the nine-cycle reset
-tail follows its release. ``scan_en`` must be low before step 7, or the flops would take
-their scan inputs in place of the reset.
+already resets the engine. The reset registers of the egress, the bus stages and the
+stripes are held set in test mode and reset their blocks at the same edge (Resets).
+Without that, the first edges would run the engine from the scan state. From the first edge
+of ``clk`` on, ``result_tvalid``, the three ``tready``, ``status_error`` and ``mbist_done``
+are low. Before the first edge of its clock, ``result_tvalid`` and ``pix_out`` still show
+the scan state, so the consumer holds ``result_tready`` low until the first edge of ``clk``
+has passed. The reset is then held as the Resets section requires, and the nine-cycle
+reset tail follows its release. ``scan_en`` must be low before step 7, or the flops would
+take their scan inputs in place of the reset.
 
 ``make test-entry`` runs steps 1 to 7 on the clock hub and the test control from each of
 the four counter states at power-up, with ``pix_clk`` stopped high and low for entry, and
@@ -471,9 +537,10 @@ pass-through crosses stripes 6 and 2 on M7 at the same x on both edges.
 
 The group clock multiplexers of the clock hub stand at the west end of the middle channel,
 beside the ``clk`` pin, so that the core clock meets them before any long wire and each
-group's tree runs out along the channel. The pixel clock's multiplexer stands beside
-``pix_clk`` under column 2, and the pass-through's second register is spread along the
-middle channel over column 2.
+group's tree runs out along the channel. The pixel clock's multiplexer stands with them, so
+that in test mode group 0's shift clock reaches the pass-through as soon as it reaches the
+top's own flops (record of run r3, The top). The pass-through's second register is spread
+along the middle channel over column 2.
 
 Functional pins lie on the stripe's north edge and test
 pins on its south edge. The four key macros form a back-to-back pair of columns, two
@@ -644,11 +711,14 @@ Static IR drop                                       1.6% top and 0.8% stripe at
 ==================================================== ======================================
 
 Port budgets are counted from the mean clock arrival at the port registers, which must
-stay within 30 ps of that mean.
+stay within 5% of the clock's period of that mean (33.9 ps on ``clk``, 41.7 ps on
+``pix_clk``), the limit of the sign-off's clock check for ASAP7.
 
 The reference register of the port budgets depends on which registers a session sees. The
 top timed alone, with the stripes as models, takes one of its own; timed flat with the
 stripes, the engine takes a stripe register, whose clock comes 10.9 ps earlier at the fast
 corner on run r9's layouts (record: Hold on the top's inputs). The top's flow therefore
-repairs hold on its stream, result-ready, test-start and pixel inputs as if their minimum
-input delays were 14 ps lower, so that both readings meet hold.
+repairs hold on its stream, result-ready and test-start inputs as if their minimum input
+delays were 14 ps lower, so that both readings meet hold. The pixel inputs take no margin,
+since no stripe has a ``pix_clk`` register and both sessions count them from the same
+register.
