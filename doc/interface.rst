@@ -192,8 +192,9 @@ Transfers that complete before a reset takes effect are lost. A core reset loses
 packet together with the frame's first key and value beats, or neither, since they are
 taken on one edge. While a domain is in reset, its inputs refuse transfers (``tready``
 low) and its outputs are not valid (``result_tvalid`` low, ``pix_out`` zero). After a
-test-mode exit this holds from the first edge of each clock on, and before that edge
-``result_tvalid`` and ``pix_out`` show the scan state (specification, Test entry and exit).
+test-mode exit this holds from the first edge of each clock on, and ``result_tvalid`` is
+low already before it, while ``pix_out`` shows the scan state until that edge
+(specification, Test entry and exit).
 After the reset tail the inputs drop beats until the next packet and marked key and value
 beats, which open a new frame (specification, Realignment). The timing of each reset is in
 the specification under Resets.

@@ -465,11 +465,11 @@ held inactive in test mode, yet both synchronizers, which take group 0's shift c
 then hold the reset when ``test_mode`` falls, so the first edge of each clock after the exit
 already resets the engine. The reset registers of the egress, the bus stages and the
 stripes are held set in test mode and reset their blocks at the same edge (Resets).
-Without that, the first edges would run the engine from the scan state. From the first edge
-of ``clk`` on, ``result_tvalid``, the three ``tready``, ``status_error`` and ``mbist_done``
-are low. Before the first edge of its clock, ``result_tvalid`` and ``pix_out`` still show
-the scan state, so the consumer holds ``result_tready`` low until the first edge of ``clk``
-has passed. The reset is then held as the Resets section requires, and the nine-cycle
+Without that, the first edges would run the engine from the scan state. The egress's reset
+register also holds ``result_tvalid`` low from the exit, before any edge, while its result
+registers still hold the scan state. From the first edge of ``clk`` on, the three
+``tready``, ``status_error`` and ``mbist_done`` are low too. ``pix_out`` shows the scan
+state until the first edge of ``pix_clk``. The reset is then held as the Resets section requires, and the nine-cycle
 reset tail follows its release. ``scan_en`` must be low before step 7, or the flops would
 take their scan inputs in place of the reset.
 
@@ -537,9 +537,10 @@ pass-through crosses stripes 6 and 2 on M7 at the same x on both edges.
 
 The group clock multiplexers of the clock hub stand at the west end of the middle channel,
 beside the ``clk`` pin, so that the core clock meets them before any long wire and each
-group's tree runs out along the channel. The pixel clock's multiplexer stands with them, so
-that in test mode group 0's shift clock reaches the pass-through as soon as it reaches the
-top's own flops (record of run r3, The top). The pass-through's second register is spread
+group's tree runs out along the channel. The pixel clock's multiplexer stands with them. The
+pixel tree is far shallower than the trees of group 0's stripes, so in test mode the
+multiplexer takes group 0's shift clock through three more buffers, which bring the
+pass-through's flops into the group's window. The pass-through's second register is spread
 along the middle channel over column 2.
 
 Functional pins lie on the stripe's north edge and test
