@@ -133,6 +133,7 @@ module nae_ingress (
     reg         taking_pair;
     reg         taking_packet;
     reg         abort_cleared;
+    reg         check_decoded;
 
     wire query_transfer   = query_tvalid && query_tready;
     wire key_transfer     = key_tvalid && key_tready;
@@ -142,34 +143,41 @@ module nae_ingress (
     wire value_offer  = value_tvalid && !value_tready;
     wire inputs_ready = open && !clear;
 
-    // Packet seen at the port
+    // Packet seen at the port, decoded one cycle later
     reg        seen_packet;
+    reg        decoded_packet;
     reg [15:0] seen_width;
     reg [15:0] seen_height;
+    reg        seen_legal;
+    reg [3:0]  seen_last_band;
+    reg [10:0] seen_last_row;
 
     wire seen_capture = query_tvalid && query_tuser
                         && (query_gate == GATE_WATCH || query_gate == GATE_COUNT && query_transfer);
 
+    wire [6:0]  seen_units   = seen_width[11:5];
+    wire [14:0] seen_product = seen_units * 8'd205;
+    wire [4:0]  seen_bands   = seen_product[14:10];
+
     always @(posedge clk) begin
-        if (rst)
-            seen_packet <= 1'b0;
-        else
-            seen_packet <= query_gate == GATE_WATCH && query_offer && query_tuser;
+        if (rst) begin
+            seen_packet    <= 1'b0;
+            decoded_packet <= 1'b0;
+        end else begin
+            seen_packet    <= query_gate == GATE_WATCH && query_offer && query_tuser;
+            decoded_packet <= seen_packet && query_gate == GATE_WATCH && query_offer;
+        end
         if (seen_capture) begin
             seen_width  <= query_tdata[15:0];
             seen_height <= query_tdata[31:16];
         end
+        seen_legal     <= seen_width[4:0] == 5'd0 && seen_width[15:12] == 4'd0
+                          && seen_units != 7'd0 && seen_units <= 7'd80
+                          && seen_bands * 3'd5 == seen_units
+                          && seen_height[15:11] == 5'd0 && seen_height[10:0] >= 11'd7;
+        seen_last_band <= seen_bands[3:0] - 4'd1;
+        seen_last_row  <= seen_height[10:0] - 11'd1;
     end
-
-    wire [6:0]  seen_units      = seen_width[11:5];
-    wire [14:0] seen_product    = seen_units * 8'd205;
-    wire [4:0]  seen_bands      = seen_product[14:10];
-    wire        seen_legal      = seen_width[4:0] == 5'd0 && seen_width[15:12] == 4'd0
-                                  && seen_units != 7'd0 && seen_units <= 7'd80
-                                  && seen_bands * 3'd5 == seen_units
-                                  && seen_height[15:11] == 5'd0 && seen_height[10:0] >= 11'd7;
-    wire [3:0]  seen_last_band  = seen_bands[3:0] - 4'd1;
-    wire [10:0] seen_last_row   = seen_height[10:0] - 11'd1;
 
     // Input counts
     reg  [7:0]  query_count_column;
@@ -186,14 +194,14 @@ module nae_ingress (
     // Take decisions, each raising tready for the next edge
     wire key_opener    = key_offer && (key_gate == KV_WAIT || key_gate == KV_DROP && key_tuser);
     wire value_opener  = value_offer && (value_gate == KV_WAIT || value_gate == KV_DROP && value_tuser);
-    wire start_frame   = inputs_ready && query_gate == GATE_WATCH && seen_packet && seen_legal
+    wire start_frame   = inputs_ready && query_gate == GATE_WATCH && decoded_packet && seen_legal
                          && query_offer && key_opener && value_opener
                          && query_room && key_room && value_room;
     wire start_pair    = inputs_ready && query_gate == GATE_ABORT && abort_cleared
                          && key_offer && key_tuser && key_gate == KV_DROP
                          && value_offer && value_tuser && value_gate == KV_DROP
                          && key_room && value_room;
-    wire take_illegal  = inputs_ready && query_gate == GATE_WATCH && seen_packet && !seen_legal
+    wire take_illegal  = inputs_ready && query_gate == GATE_WATCH && decoded_packet && !seen_legal
                          && query_offer;
     wire drop_query    = inputs_ready && query_gate == GATE_WATCH && query_offer && !query_tuser;
     wire kv_unchecked  = query_gate != GATE_CHECK && !(query_gate == GATE_COUNT && query_transfer && query_tuser);
@@ -232,6 +240,7 @@ module nae_ingress (
         if (rst) begin
             query_gate    <= GATE_WATCH;
             abort_cleared <= 1'b0;
+            check_decoded <= 1'b0;
         end else begin
             case (query_gate)
                 GATE_WATCH:
@@ -243,11 +252,13 @@ module nae_ingress (
                     else if (query_transfer && query_count_end)
                         query_gate <= GATE_WATCH;
                 GATE_CHECK:
-                    query_gate <= seen_legal ? GATE_ABORT : GATE_COUNT;
+                    if (check_decoded)
+                        query_gate <= seen_legal ? GATE_ABORT : GATE_COUNT;
                 default:
                     if (pair_taken)
                         query_gate <= GATE_COUNT;
             endcase
+            check_decoded <= query_gate == GATE_CHECK && !check_decoded;
             if (query_gate != GATE_ABORT || pair_taken)
                 abort_cleared <= 1'b0;
             else if (clear)
@@ -277,7 +288,7 @@ module nae_ingress (
         end
     end
 
-    wire abort_taken = query_gate == GATE_CHECK && seen_legal;
+    wire abort_taken = query_gate == GATE_CHECK && check_decoded && seen_legal;
 
     nae_stream_count u_key_count (
         .clk         (clk),
