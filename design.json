@@ -78,6 +78,8 @@
       "+test=frames",
       "+test=malformed",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=realign",
+      "+test=abort",
       "+test=passthru",
       "+test=mbist"
     ]

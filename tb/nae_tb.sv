@@ -22,6 +22,15 @@ module nae_tb;
     // row after the stripe to its left, and the egress waits on every stripe in turn.
     localparam int SLOW_QUERY_PAUSE = 19;
 
+    // Aborts in abort, each with the new frame's first pair one edge later than the one before.
+    localparam int ABORT_ROUNDS = 4;
+    localparam int START_LIMIT = 16000;   // cycles from a packet to its frame's first result
+
+    // Test-mode passes in passthru, and the edges after each exit whose outputs are judged:
+    // eight with rst_n low and eight of the reset tail.
+    localparam int EXIT_ROUNDS = 3;
+    localparam int EXIT_CHECK_EDGES = 16;
+
     // CLOCKS
 
     real clk_period = 0.6779;
@@ -31,14 +40,15 @@ module nae_tb;
     logic scan_clk = 1'b0;
     bit scan_running = 1'b0;
 
-    // The core clock stops low only while the test-mode part of passthru holds it.
+    // The core clock stops only in the test-mode parts of passthru, at the level in clk_rest.
     bit clk_running = 1'b1;
+    logic clk_rest = 1'b0;
 
     initial begin
         if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 0.6779;
         forever begin
             #(clk_period / 2.0);
-            if (clk_running || clk) clk = ~clk;
+            if (clk_running || clk !== clk_rest) clk = ~clk;
         end
     end
 
@@ -220,7 +230,8 @@ module nae_tb;
         int wait_kv;        // key and value beats accepted before this one is offered
         int wait_results;   // result beats received before this one is offered
         int wait_phase;     // test phase before this one is offered
-        int wait_queries;   // query beats accepted before this one is offered
+        int after_packet;   // query beat whose transfer this one waits for, -1 for none
+        int packet_delay;   // first edge of the offer, counted from that transfer
         int pause;          // cycles the source idles after the previous transfer
         bit skipped;        // never offered
     } beat_t;
@@ -243,7 +254,8 @@ module nae_tb;
         beat.wait_kv = 0;
         beat.wait_results = 0;
         beat.wait_phase = 0;
-        beat.wait_queries = 0;
+        beat.after_packet = -1;
+        beat.packet_delay = 1;
         beat.pause = 0;
         beat.skipped = 1'b0;
         return beat;
@@ -261,8 +273,9 @@ module nae_tb;
         int first_result;
         int first_pixel;
         int style;
-        int results;
+        int results;        // 0 for a frame that never computes
         bit cut_at_tuser;   // an abort may end this frame at the next frame's first beat
+        bit packet_first;   // no key or value beat may be taken before the packet
     } frame_t;
 
     frame_t frames[$];
@@ -384,6 +397,7 @@ module nae_tb;
         frame.style = style;
         frame.results = width * height;
         frame.cut_at_tuser = 1'b0;
+        frame.packet_first = 1'b0;
         planned_results += width * height;
 
         for (int i = 0; i < width * rows; i++) begin
@@ -444,6 +458,23 @@ module nae_tb;
 
         frames.push_back(frame);
         return frames.size() - 1;
+    endfunction
+
+    // Cuts frame f down to its packet, its first key and value pair (or all of its keys and
+    // values) and its first few queries. Such a frame is aborted and gives no result.
+    function automatic void make_stub(int f, int queries, bit all_kv);
+        int kv_end;
+        kv_end = (f + 1 < frames.size()) ? frames[f + 1].first_kv : key_beats.size();
+        for (int i = frames[f].first_query + 1 + queries; i < query_beats.size(); i++)
+            query_beats[i].skipped = 1'b1;
+        if (!all_kv) begin
+            for (int i = frames[f].first_kv + 1; i < kv_end; i++) begin
+                key_beats[i].skipped = 1'b1;
+                value_beats[i].skipped = 1'b1;
+            end
+        end
+        planned_results -= frames[f].results;
+        frames[f].results = 0;
     endfunction
 
     // Result pixel (x, y) of a frame, with its neighbors in window order, column by column.
@@ -512,6 +543,21 @@ module nae_tb;
 
     // INPUT SOURCES
 
+    // edge_now changes only through a nonblocking assignment, so every process sees the
+    // same number at an edge, whatever the order in which the simulator runs them.
+    longint edge_now = 0;
+    int query_offered = -1;      // query beat on the port
+    longint query_edge [int];    // edge of each query transfer
+
+    always @(posedge clk) edge_now <= edge_now + 1;
+
+    // Edge at which query beat i was taken, the current edge included, or -1.
+    function automatic longint query_taken_edge(int i);
+        if (query_edge.exists(i)) return query_edge[i];
+        if (query_tvalid && query_tready && core_reset_acted && query_offered == i) return edge_now;
+        return -1;
+    endfunction
+
     int results_received = 0;
     longint last_progress = 0;
     bit inputs_must_stay_closed = 1'b0;
@@ -526,15 +572,36 @@ module nae_tb;
     longint key_since = 0;
     longint value_since = 0;
 
+    // A beat decided on at one edge is offered from the next.
     function automatic bit may_offer(beat_t beat, longint since);
+        longint packet_edge;
         if (!core_reset_acted) return 1'b0;
         if (cycle < since + beat.pause) return 1'b0;
         if (beat.wait_phase > phase) return 1'b0;
         if (beat.wait_results > results_received) return 1'b0;
         if (beat.wait_kv > kv_accepted()) return 1'b0;
-        if (beat.wait_queries > query_next) return 1'b0;
+        if (beat.after_packet >= 0) begin
+            packet_edge = query_taken_edge(beat.after_packet);
+            if (packet_edge < 0 || edge_now + 1 < packet_edge + beat.packet_delay) return 1'b0;
+        end
         if (source_gap > 0 && ($urandom % 100) < source_gap) return 1'b0;
         return 1'b1;
+    endfunction
+
+    function automatic int kv_frame(int index);
+        for (int f = frames.size() - 1; f >= 0; f--)
+            if (frames[f].first_kv <= index) return f;
+        return -1;
+    endfunction
+
+    // A key or value beat of a frame so marked must not be taken before the frame's packet,
+    // though it may be taken on the same edge.
+    function automatic void check_packet_first(int index, string source);
+        int f;
+        f = kv_frame(index);
+        if (f >= 0 && frames[f].packet_first && query_taken_edge(frames[f].first_query) < 0)
+            fail($sformatf("frame %0d: %s beat %0d taken before the frame's packet", f, source,
+                           index - frames[f].first_kv));
     endfunction
 
     // status_error must stay low until an offending beat is taken, and be high from
@@ -561,6 +628,7 @@ module nae_tb;
             if (inputs_must_stay_closed) fail("query transfer during the memory test");
             if (first_query_edge < 0 && rst_n) first_query_edge = core_high_edge();
             note_transfer(query_beats[query_next], "query");
+            query_edge[query_next] = edge_now;
             query_next++;
             query_since = cycle;
         end
@@ -569,6 +637,7 @@ module nae_tb;
             if (query_next < query_beats.size() &&
                 may_offer(query_beats[query_next], query_since)) begin
                 query_tvalid <= 1'b1;
+                query_offered <= query_next;
                 query_tdata <= query_beats[query_next].data;
                 query_tlast <= query_beats[query_next].last;
                 query_tuser <= query_beats[query_next].user;
@@ -586,9 +655,11 @@ module nae_tb;
             if (inputs_must_stay_closed) fail("key transfer during the memory test");
             if (first_kv_edge < 0 && rst_n) first_kv_edge = core_high_edge();
             note_transfer(key_beats[key_next], "key");
+            check_packet_first(key_next, "key");
             key_next++;
             key_since = cycle;
         end
+        while (key_next < key_beats.size() && key_beats[key_next].skipped) key_next++;
         if (!key_tvalid || key_tready) begin
             if (key_next < key_beats.size() && may_offer(key_beats[key_next], key_since)) begin
                 key_tvalid <= 1'b1;
@@ -608,9 +679,11 @@ module nae_tb;
                                core_low_edge(), core_high_edge()));
             if (inputs_must_stay_closed) fail("value transfer during the memory test");
             note_transfer(value_beats[value_next], "value");
+            check_packet_first(value_next, "value");
             value_next++;
             value_since = cycle;
         end
+        while (value_next < value_beats.size() && value_beats[value_next].skipped) value_next++;
         if (!value_tvalid || value_tready) begin
             if (value_next < value_beats.size() &&
                 may_offer(value_beats[value_next], value_since)) begin
@@ -634,18 +707,25 @@ module nae_tb;
     longint row_start [$];
     realtime row_start_time [$];
 
+    // Steps over frames that give no result.
+    function automatic void skip_silent_frames();
+        while (frame_index < frames.size() && frames[frame_index].results == 0) frame_index++;
+    endfunction
+
     function automatic void check_result(logic [255:0] data, logic last, logic user);
         frame_t frame;
         pixel_t want;
         int band;
         int row;
         int x;
+        skip_silent_frames();
         if (frame_index < frames.size() && frames[frame_index].cut_at_tuser && user &&
             position > 0) begin
             $display("BENCH NOTE frame %0d aborted after %0d of %0d results", frame_index, position,
                      frames[frame_index].results);
             frame_index++;
             position = 0;
+            skip_silent_frames();
         end
         if (frame_index >= frames.size()) begin
             fail($sformatf("extra result beat %064h", data));
@@ -684,6 +764,7 @@ module nae_tb;
 
     // A core reset loses every result of the frame in flight that was not yet taken.
     function automatic void cut_frame(int f);
+        skip_silent_frames();
         if (frame_index == f) begin
             $display("BENCH NOTE frame %0d cut by reset after %0d of %0d results", f, position,
                      frames[f].results);
@@ -715,7 +796,8 @@ module nae_tb;
         end
         held_valid <= result_tvalid && !result_tready;
         held_beat <= {result_tdata, result_tlast, result_tuser};
-        result_tready <= (ready_percent >= 100) || (($urandom % 100) < ready_percent);
+        result_tready <= !consumer_paused &&
+                         ((ready_percent >= 100) || (($urandom % 100) < ready_percent));
     end
 
     // CORE MONITOR
@@ -880,8 +962,12 @@ module nae_tb;
     endtask
 
     task automatic wait_frames_done();
+        skip_silent_frames();
         while (!(frame_index >= frames.size() && query_next >= query_beats.size() &&
-              key_next >= key_beats.size() && value_next >= value_beats.size())) @(posedge clk);
+                 key_next >= key_beats.size() && value_next >= value_beats.size())) begin
+            @(posedge clk);
+            skip_silent_frames();
+        end
     endtask
 
     // FRAME PLANS
@@ -899,6 +985,8 @@ module nae_tb;
         int data_rows;      // rows of data built, 0 for all
         int query_pause;    // cycles the query source idles before each beat
         bit holdback;       // query rows wait for their leading key and value row
+        int stub_queries;   // queries of a frame aborted before any result, -1 for a whole frame
+        bit stub_all_kv;    // the aborted frame keeps all its keys and values
     } plan_t;
 
     plan_t plans[$];
@@ -916,7 +1004,15 @@ module nae_tb;
         plan.data_rows = 0;
         plan.query_pause = 0;
         plan.holdback = 1'b0;
+        plan.stub_queries = -1;
+        plan.stub_all_kv = 1'b0;
         plans.push_back(plan);
+    endfunction
+
+    function automatic void plan_stub(int queries, bit all_kv);
+        plan_frame(160, 7, 30, 128, STYLE_RANDOM, 20);
+        plans[plans.size() - 1].stub_queries = queries;
+        plans[plans.size() - 1].stub_all_kv = all_kv;
     endfunction
 
     function automatic void plan_packet(int width, int height);
@@ -927,6 +1023,7 @@ module nae_tb;
     int packet_at [$];   // query beat of each lone packet
 
     function automatic void build_frames();
+        int f;
         foreach (plans[i]) begin
             if (plans[i].lone_packet) begin
                 packet_at.push_back(query_beats.size());
@@ -934,9 +1031,11 @@ module nae_tb;
                             plans[i].out_scale, 1'b0);
             end else begin
                 hold_queries = plans[i].holdback;
-                void'(add_frame(plans[i].width, plans[i].height, plans[i].score_scale,
-                                plans[i].out_scale, plans[i].style, plans[i].amplitude,
-                                plans[i].data_rows, plans[i].query_pause));
+                f = add_frame(plans[i].width, plans[i].height, plans[i].score_scale,
+                              plans[i].out_scale, plans[i].style, plans[i].amplitude,
+                              plans[i].data_rows, plans[i].query_pause);
+                if (plans[i].stub_queries >= 0)
+                    make_stub(f, plans[i].stub_queries, plans[i].stub_all_kv);
             end
         end
     endfunction
@@ -956,12 +1055,6 @@ module nae_tb;
     function automatic void stall_kv(int beat, int cycles);
         key_beats[beat].pause = cycles;
         value_beats[beat].pause = cycles;
-    endfunction
-
-    // Holds the first key and value beat of frame f until its packet has been taken.
-    function automatic void kv_after_packet(int f);
-        key_beats[frames[f].first_kv].wait_queries = frames[f].first_query + 1;
-        value_beats[frames[f].first_kv].wait_queries = frames[f].first_query + 1;
     endfunction
 
     function automatic void plan_run();
@@ -1005,7 +1098,29 @@ module nae_tb;
                 plan_frame(160, 9, 50, 111, STYLE_RANDOM, 20);
                 plan_frame(160, 7, 25, 140, STYLE_RANDOM, 30);
             end
-            "passthru": plan_frame(160, 7, 30, 128, STYLE_RANDOM, 20);
+            "realign": begin
+                plan_frame(160, 7, 30, 128, STYLE_RANDOM, 20);
+                plan_frame(160, 7, 40, 150, STYLE_RANDOM, 24);
+                plan_frame(160, 7, 28, 128, STYLE_RANDOM, 20);
+                plan_frame(160, 7, 45, 110, STYLE_RANDOM, 16);
+                plan_frame(160, 7, 35, 128, STYLE_RANDOM, 24);
+                plan_frame(160, 7, 20, 170, STYLE_RANDOM, 20);
+            end
+            "abort": begin
+                plan_frame(160, 10, 30, 128, STYLE_RANDOM, 20);
+                plan_stub(0, 1'b0);
+                plan_frame(160, 7, 42, 120, STYLE_RANDOM, 24);
+                for (int k = 0; k < ABORT_ROUNDS; k++) begin
+                    plan_stub(ABORT_ROUNDS - 1 - k, 1'b0);
+                    plan_frame(160, 7, 25 + 5 * k, 128 + 9 * k, STYLE_RANDOM, 20);
+                end
+                plan_stub(0, 1'b1);
+                plan_frame(160, 7, 38, 140, STYLE_RANDOM, 20);
+            end
+            "passthru": begin
+                plan_frame(160, 7, 30, 128, STYLE_RANDOM, 20);
+                for (int r = 0; r < EXIT_ROUNDS; r++) plan_frame(160, 7, 30, 128, STYLE_RANDOM, 20);
+            end
             "mbist": plan_frame(160, 7, 30, 128, STYLE_RANDOM, 20);
             default: fail($sformatf("unknown run '%s'", test_name));
         endcase
@@ -1120,8 +1235,6 @@ module nae_tb;
         query_beats[packet_at[1]].wait_kv = frames[3].first_kv;
         hold_frame(1, 1);
         hold_frame(2, 2);
-        kv_after_packet(2);
-        kv_after_packet(3);
 
         start_engine();
         check_flag("key_tuser and value_tuser that differ");
@@ -1232,7 +1345,121 @@ module nae_tb;
         wait_frames_done();
     endtask
 
+    // The key and value streams meet three core resets out of step with each other and with
+    // the packets: values held back while keys run on, a packet offered at the reset's first
+    // edge with its pair 30 cycles after the release, and a packet waiting with five queries
+    // behind it. Every frame must come out from its own keys and values, with status_error low.
+    task automatic run_realign();
+        longint offered;
+        value_beats[kv_index(0, 1, 40)].wait_phase = 1;
+        query_beats[frames[2].first_query].wait_phase = 2;
+        key_beats[frames[2].first_kv].wait_phase = 4;
+        value_beats[frames[2].first_kv].wait_phase = 4;
+        query_beats[frames[3].first_query].pause = 300;
+        frames[3].packet_first = 1'b1;
+        query_beats[frames[4].first_query + 6].wait_phase = 5;
+        key_beats[frames[4].first_kv].wait_phase = 6;
+        value_beats[frames[4].first_kv].wait_phase = 6;
+        start_engine();
+
+        // keys ahead of values, values held from beat 200
+        while (value_next < kv_index(0, 1, 40)) @(posedge clk);
+        repeat (50) if (key_next < kv_index(0, 1, 42)) @(posedge clk);
+        note_reset("core reset with the keys ahead of the values", 0);
+        $display("BENCH NOTE %0d key and %0d value beats of frame 0 taken", key_next,
+                 value_next);
+        core_reset(8, 0.5, 0);
+        while (frame_index <= 1) @(posedge clk);
+
+        // packet offered at the reset's first edge
+        @(posedge clk);
+        next_phase();
+        @(posedge clk);
+        note_reset("core reset as a packet is offered", 2);
+        core_reset(8, 0.5, -1);
+        wait_cycles(30);
+        phase++;
+        while (frame_index <= 3) @(posedge clk);
+
+        // packet and five queries offered without their pair, while frame 3 computes
+        while (frame_index <= 2 || (!(query_tvalid && query_offered == frames[4].first_query) &&
+                                    query_taken_edge(frames[4].first_query) < 0)) @(posedge clk);
+        offered = cycle;
+        wait_cycles(50 + $urandom % 201);
+        note_reset("core reset behind a waiting packet", 4);
+        $display("BENCH NOTE packet of frame 4 offered %0d cycles before the reset", cycle - offered);
+        core_reset(8, 0.5, 3);
+        wait_cycles(30);
+        phase++;
+        while (results_of(5) < 20) @(posedge clk);
+        end_with_reset(5);
+    endtask
+
+    // Raises the test phase between edges, so that every source sees it at the same edge.
+    task automatic next_phase();
+        #(0.25 * clk_period);
+        phase++;
+    endtask
+
+    // Frame f's first key and value pair is offered from the given number of edges after
+    // the transfer of a query beat.
+    function automatic void pair_after(int f, int query_beat, int edges);
+        key_beats[frames[f].first_kv].after_packet = query_beat;
+        key_beats[frames[f].first_kv].packet_delay = edges;
+        value_beats[frames[f].first_kv].after_packet = query_beat;
+        value_beats[frames[f].first_kv].packet_delay = edges;
+    endfunction
+
+    task automatic expect_start(int f, int limit);
+        longint taken;
+        while (query_taken_edge(frames[f].first_query) < 0) @(posedge clk);
+        taken = cycle;
+        while (results_of(f) == 0 && cycle < taken + limit) @(posedge clk);
+        if (results_of(f) == 0)
+            fail($sformatf("frame %0d: no result within %0d cycles of its packet", f, limit));
+        else
+            $display("BENCH NOTE frame %0d: first result %0d cycles after its packet", f,
+                     cycle - taken);
+    endtask
+
+    // Three kinds of abort. A packet with only its first pair follows the last query of a
+    // 160 x 10 frame at once, and a second packet aborts it: the whole frame before must come
+    // out. Then four aborts of a frame with 3 to 0 queries, where the new frame's first pair
+    // comes 1 to 4 edges after its packet. Last, a packet aborts one whose keys and values
+    // start 100 cycles later.
+    task automatic run_abort();
+        int last;
+        last = 3 + 2 * ABORT_ROUNDS;
+        pair_after(1, frames[1].first_query - 1, 1);
+        query_beats[frames[2].first_query].flagged = 1'b1;
+        pair_after(2, frames[2].first_query, 8);
+        for (int k = 0; k < ABORT_ROUNDS; k++) begin
+            hold_frame(3 + 2 * k, k + 1);
+            query_beats[frames[4 + 2 * k].first_query].flagged = 1'b1;
+            pair_after(4 + 2 * k, frames[4 + 2 * k].first_query, k + 1);
+        end
+        query_beats[frames[last].first_query].wait_phase = ABORT_ROUNDS + 1;
+        key_beats[frames[last].first_kv].wait_phase = ABORT_ROUNDS + 2;
+        value_beats[frames[last].first_kv].wait_phase = ABORT_ROUNDS + 2;
+        query_beats[frames[last + 1].first_query].flagged = 1'b1;
+        start_engine();
+        while (frame_index <= 2) @(posedge clk);
+
+        for (int k = 0; k < ABORT_ROUNDS; k++) begin
+            next_phase();
+            expect_start(4 + 2 * k, START_LIMIT);
+            while (frame_index <= 4 + 2 * k) @(posedge clk);
+        end
+
+        next_phase();
+        wait_cycles(100);
+        next_phase();
+        while (results_of(last + 1) < 320) @(posedge clk);
+        end_with_reset(last + 1);
+    endtask
+
     task automatic run_passthru();
+        for (int r = 0; r < EXIT_ROUNDS; r++) hold_frame(r + 1, r + 2);
         scan_running = 1'b1;
         rst_n = 1'b0;
         pix_rst_n = 1'b0;
@@ -1255,6 +1482,9 @@ module nae_tb;
         wait_cycles(200);
         end_with_reset(0);
         run_capture_cycles();
+
+        // test mode while results flow
+        for (int r = 0; r < EXIT_ROUNDS; r++) test_mode_round(r + 1, r);
     endtask
 
     // TEST MODE
@@ -1300,6 +1530,117 @@ module nae_tb;
         #(0.5 * clk_period);
         rst_n = 1'b1;
         wait_cycles(20);
+    endtask
+
+    // Outputs after a test-mode exit. The first edge after the exit already resets the
+    // engine, so no input may be taken from that edge on, and the outputs must be quiet
+    // after it and every later edge of the reset and its tail.
+    int exit_edges = -1;         // rising clk edges since the exit, -1 outside the check
+    bit consumer_paused = 1'b0;  // result_tready held low
+
+    always @(posedge clk) begin
+        if (exit_edges >= 0 && exit_edges <= EXIT_CHECK_EDGES) begin
+            if (exit_edges < EXIT_CHECK_EDGES &&
+                ((query_tvalid && query_tready) || (key_tvalid && key_tready) ||
+                 (value_tvalid && value_tready)))
+                fail($sformatf("input transfer at edge %0d after the test-mode exit",
+                               exit_edges + 1));
+            exit_edges <= exit_edges + 1;
+        end
+    end
+
+    always @(negedge clk) begin
+        if (exit_edges > 0 && exit_edges <= EXIT_CHECK_EDGES &&
+            {result_tvalid, query_tready, key_tready, value_tready, status_error, mbist_done} !== '0)
+            fail({$sformatf("after edge %0d of the test-mode exit: result_tvalid %b, ", exit_edges,
+                            result_tvalid),
+                  $sformatf("tready %b%b%b, status_error %b, mbist_done %b", query_tready,
+                            key_tready, value_tready, status_error, mbist_done)});
+    end
+
+    task automatic reference_pulses(int count);
+        repeat (count) begin
+            #0.5 scan_clk = 1'b1;
+            #0.5 scan_clk = 1'b0;
+        end
+    endtask
+
+    // The source gives up the rest of frame f, apart from the beat that each port holds.
+    function automatic void abandon_frame(int f);
+        int query_end;
+        int kv_end;
+        query_end = (f + 1 < frames.size()) ? frames[f + 1].first_query : query_beats.size();
+        kv_end = (f + 1 < frames.size()) ? frames[f + 1].first_kv : key_beats.size();
+        for (int i = query_next + 1; i < query_end; i++) query_beats[i].skipped = 1'b1;
+        for (int i = key_next + 1; i < kv_end; i++) key_beats[i].skipped = 1'b1;
+        for (int i = value_next + 1; i < kv_end; i++) value_beats[i].skipped = 1'b1;
+    endfunction
+
+    // Frame f computes until some of its results are out. Then the tester enters test mode
+    // by steps 1 to 4 of the plan, shifts 4 to 44 cycles of random scan data, with a capture
+    // cycle in passes 1 and 2, and leaves by steps 5 to 7 with rst_n low. In RTL the chains
+    // are not stitched, so in test mode the flops run on the shift clocks, and the egress
+    // leaves test mode in a state that differs from pass to pass. result_tready is held
+    // through test mode, high in even passes and low in odd ones, and is low from the exit.
+    task automatic test_mode_round(int f, int round);
+        int results;
+        int shifts;
+        int capture_at;
+        bit drain;
+        results = 1 + random_below(200);
+        shifts = 4 + random_below(41);
+        capture_at = (round == 1 || round == 2) ? random_below(shifts) : -1;
+        drain = round % 2 == 0;
+        phase++;
+        while (results_of(f) < results) @(posedge clk);
+        $display("BENCH NOTE test mode at cycle %0d: %0d results of frame %0d out, %0d shift %s",
+                 cycle, results_of(f), f, shifts,
+                 $sformatf("cycles, capture before %0d, result_tready %0d", capture_at, drain));
+
+        // entry
+        reference_pulses(2);
+        consumer_paused = 1'b1;
+        clk_rest = 1'b1;
+        clk_running = 1'b0;
+        #(2.0 * clk_period);
+        cut_frame(f);
+        abandon_frame(f);
+        result_tready = drain;
+        #10.0;
+        rst_n = 1'b0;
+        pix_rst_n = 1'b0;
+        test_mode = 1'b1;
+        #10.0;
+        scan_en = 1'b1;
+        clk_rest = 1'b0;
+        #10.0;
+
+        // shift and capture
+        for (int s = 0; s < shifts; s++) begin
+            if (s == capture_at) begin
+                scan_en = 1'b0;
+                #2.0;
+                reference_pulses(4);
+                scan_en = 1'b1;
+                #2.0;
+            end
+            scan_in = {next_random(), next_random(), 16'(next_random())};
+            reference_pulses(4);
+        end
+
+        // exit
+        scan_en = 1'b0;
+        result_tready = 1'b0;
+        #10.0;
+        test_mode = 1'b0;
+        #10.0;
+        exit_edges = 0;
+        clk_running = 1'b1;
+        wait_cycles(8);
+        #(0.5 * clk_period);
+        rst_n = 1'b1;
+        wait_cycles(EXIT_CHECK_EDGES - 8);
+        consumer_paused = 1'b0;
     endtask
 
     task automatic run_mbist();
@@ -1441,6 +1782,7 @@ module nae_tb;
     // MAIN
 
     task automatic finish_run();
+        skip_silent_frames();
         if (frame_index < frames.size())
             fail($sformatf("%0d frames missing results", frames.size() - frame_index));
         $display("BENCH NOTE run %s: %0d cycles, %0d results, %0d mismatches, status_error %0d",
@@ -1470,6 +1812,8 @@ module nae_tb;
             "frames": run_frames();
             "malformed": run_malformed();
             "resets": run_resets();
+            "realign": run_realign();
+            "abort": run_abort();
             "passthru": run_passthru();
             "mbist": run_mbist();
             default: ;
