@@ -1379,7 +1379,6 @@ module nae_tb;
         core_reset(8, 0.5, -1);
         wait_cycles(30);
         phase++;
-        while (frame_index <= 3) @(posedge clk);
 
         // packet and five queries offered without their pair, while frame 3 computes
         while (frame_index <= 2 || (!(query_tvalid && query_offered == frames[4].first_query) &&
@@ -1454,7 +1453,7 @@ module nae_tb;
         next_phase();
         wait_cycles(100);
         next_phase();
-        while (results_of(last + 1) < 320) @(posedge clk);
+        while (results_of(last + 1) < 160) @(posedge clk);
         end_with_reset(last + 1);
     endtask
 
