@@ -1532,8 +1532,8 @@ module nae_tb;
     endtask
 
     // Outputs after a test-mode exit. The first edge after the exit already resets the
-    // engine, so no input may be taken from that edge on, and the outputs must be quiet
-    // after it and every later edge of the reset and its tail.
+    // engine, so no input may be taken and no result offered from that edge on, and the
+    // outputs must be quiet after it and every later edge of the reset and its tail.
     int exit_edges = -1;         // rising clk edges since the exit, -1 outside the check
     bit consumer_paused = 1'b0;  // result_tready held low
 
@@ -1544,6 +1544,9 @@ module nae_tb;
                  (value_tvalid && value_tready)))
                 fail($sformatf("input transfer at edge %0d after the test-mode exit",
                                exit_edges + 1));
+            if (exit_edges < EXIT_CHECK_EDGES && result_tvalid !== 1'b0)
+                fail($sformatf("result_tvalid %b at edge %0d after the test-mode exit",
+                               result_tvalid, exit_edges + 1));
             exit_edges <= exit_edges + 1;
         end
     end
