@@ -9,7 +9,7 @@ module nae_top_reset_tb;
     localparam int STRIPE_LOW_FROM = 5;       // stripes take the reset two cycles after the ingress
     localparam int STATUS_LOW_FROM = 8;       // cleared within the minimum reset length
     localparam int TAIL_EDGES = 8;            // edges after the release that still refuse a transfer
-    localparam int REOPEN_EDGES = 16;         // an idle input is open again by then
+    localparam int REOPEN_EDGES = 16;         // an input offered a beat takes one by then
     localparam int PIXEL_ZERO_FROM = 3;       // pix_out zero at most three pix_clk edges after the pin
 
     // CLOCKS
@@ -40,6 +40,7 @@ module nae_top_reset_tb;
     logic         mbist_start = 1'b0;
     logic         test_mode = 1'b0;
     logic         scan_en = 1'b0;
+    logic         stray_valid = 1'b0;  // an unmarked beat on each input from the release on
 
     wire          status_error;
     wire          query_tready;
@@ -59,17 +60,17 @@ module nae_top_reset_tb;
         .rst_n         (rst_n),
         .status_error  (status_error),
         .query_tdata   (256'd0),
-        .query_tvalid  (1'b0),
+        .query_tvalid  (stray_valid),
         .query_tready  (query_tready),
         .query_tlast   (1'b0),
         .query_tuser   (1'b0),
         .key_tdata     (256'd0),
-        .key_tvalid    (1'b0),
+        .key_tvalid    (stray_valid),
         .key_tready    (key_tready),
         .key_tlast     (1'b0),
         .key_tuser     (1'b0),
         .value_tdata   (256'd0),
-        .value_tvalid  (1'b0),
+        .value_tvalid  (stray_valid),
         .value_tready  (value_tready),
         .value_tlast   (1'b0),
         .value_tuser   (1'b0),
@@ -177,6 +178,7 @@ module nae_top_reset_tb;
     int last_unknown = -1000;     // last cycle, counted from the release, with an unknown output
     bit payload_noted = 1'b0;
     bit reopened = 1'b0;
+    bit [2:0] taken = 3'b000;
 
     always @(posedge clk) begin
         if (release_cycle < 0) reset_cycle++;
@@ -214,7 +216,10 @@ module nae_top_reset_tb;
             {query_tready, key_tready, value_tready} !== 3'b000)
             fail($sformatf("tready %b while the inputs must be closed, %s",
                            {query_tready, key_tready, value_tready}, cycle_name(counted())));
-        if (release_cycle >= 0 && {query_tready, key_tready, value_tready} === 3'b111) reopened = 1'b1;
+        // The inputs drop unmarked beats outside a frame, so each offered one is taken.
+        if (release_cycle >= 0 && stray_valid)
+            taken |= {query_tready === 1'b1, key_tready === 1'b1, value_tready === 1'b1};
+        if (taken == 3'b111) reopened = 1'b1;
         if (release_cycle == REOPEN_EDGES && !reopened)
             fail($sformatf("inputs still closed %0d edges after the release", REOPEN_EDGES));
         for (int i = 3; i < OUTPUTS - 1; i++) begin
@@ -268,6 +273,7 @@ module nae_top_reset_tb;
         wait (reset_cycle == CORE_RESET_EDGES);
         #(0.4 * clk_period);
         rst_n = 1'b1;
+        stray_valid = 1'b1;
         release_cycle = 0;
         wait (release_cycle == cycles_after);
         @(negedge clk);
