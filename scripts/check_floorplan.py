@@ -52,7 +52,9 @@ FILL = re.compile(r"^(FILLER|DECAP)")
 # The kit's buffers and inverters, clock inverters included, which repair may put on a chain.
 PASS_CELLS = re.compile(r"^(BUF|HB|INV|CKINVDC)")
 SYNCHRONIZER_FIRST = re.compile(r"sync_reg\\?\[0\\?\]")
-UNSCANNED = ["*reset_sync*", "*shift_clock_gen*"]
+# The reset synchronizers, the shift clock generator and the reset registers that test mode holds set stay off
+# the chains.
+UNSCANNED = ["*reset_sync*", "*shift_clock_gen*", "u_egress.reset_reg*", "u_bus_stage*.reset_reg*", "rst_reg*"]
 
 
 def read_settings(path):
@@ -407,7 +409,7 @@ def check_chains(check, design, macros, target, settings):
             check.fail(f"flop {name} is not a scan flop")
     for name in sorted(scan_flops):
         if matches(name.replace("\\", ""), UNSCANNED):
-            check.fail(f"flop {name} is a synchronizer or shift clock stage but was made a scan flop")
+            check.fail(f"flop {name} is kept off the chains but was made a scan flop")
 
     in_port = settings.get("scan_port_in", "scan_in")
     out_port = settings.get("scan_port_out", "scan_out")
