@@ -153,11 +153,11 @@ A legal packet before the current frame's   Aborts the frame (below) and starts 
 last query                                  with this packet
 Packet with illegal width or height         Ignores the packet, also in mid-frame or with a
                                             configuration pending. In mid-frame the three
-                                            inputs refuse transfers at the two edges after
-                                            its transfer and then go on. A source sends no
-                                            keys or values for such a frame, since the next
-                                            legal packet is taken with the first key and
-                                            value beats that wait at the inputs
+                                            inputs refuse transfers at the three edges
+                                            after its transfer and then go on. A source
+                                            sends no keys or values for such a frame, since
+                                            the next legal packet is taken with the first
+                                            key and value beats that wait at the inputs
 ``tlast`` set where the count does not end  Goes on by its own count, so the beat is taken
 a band row, or clear where it does          as if ``tlast`` were right
 ``key_tuser`` or ``value_tuser`` set on a   Goes on by its own count and takes the beat as
@@ -196,10 +196,12 @@ Edge                     Event
 ======================== =================================================================
 1                        All three inputs refuse transfers.
 2 at the earliest (D)    ``status_error`` rises.
-3 at the earliest        The key and value inputs each take and drop the victim's beats
+4 at the earliest        The key and value inputs each take and drop the victim's beats
                          without ``tuser``, at most one every other cycle, and hold a beat
-                         with ``tuser``. An input whose buffer is full waits for room,
-                         which after D only the clear makes.
+                         with ``tuser``. An input whose buffer is full waits for room.
+                         After D the only room before the clear comes from a key and value
+                         pixel already being passed on to the stripes at D, which frees
+                         its entry by D + 3.
 D + 3 at the earliest    The clear starts, once the egress has delivered every frame
                          before the victim and the result beats already in its two result
                          registers have been taken. It resets the stripes, the
