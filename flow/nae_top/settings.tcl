@@ -79,7 +79,7 @@ set input_hold_ports {core_clk {query_t* key_t* value_t* result_tready mbist_sta
 set stripe_clock_buffer BUFx12f_ASAP7_75t_L
 set shift_delay_buffer BUFx2_ASAP7_75t_R
 set shift_delay_buffers {4 4 3 0}        ;# per group, between the shift clock generator and the group's multiplexer
-set pixel_shift_delay_buffers 3        ;# more in front of the pixel multiplexer's test input, about 50 ps at SS
+set pixel_shift_delay_buffers 2        ;# more in front of the pixel multiplexer's test input, about 35 ps at SS
 
 # ROUTING
 set route_adjustments {M2 0.3 M3 0.2}
