@@ -236,7 +236,10 @@ inputs each take and drop beats up to their own first beat with ``tuser`` set. D
 beats are taken at most every other cycle. The packet and the two marked beats then wait
 and are taken together, as at any frame start, so each stream realigns on its own mark and
 the first beats taken are the first pixel of a new frame on every stream. A core reset
-loses a frame's packet together with its first pair, or neither.
+loses a frame's packet together with its first pair, or neither. The one exception is an
+aborting packet, which is taken alone: a core reset after it and before the new frame's
+first pair is taken loses the packet, and if the source then still offers that pair, the
+next packet is taken with it.
 
 Resets
 ------
@@ -541,7 +544,7 @@ The group clock multiplexers of the clock hub stand at the west end of the middl
 beside the ``clk`` pin, so that the core clock meets them before any long wire and each
 group's tree runs out along the channel. The pixel clock's multiplexer stands with them. The
 pixel tree is far shallower than the trees of group 0's stripes, so in test mode the
-multiplexer takes group 0's shift clock through three more buffers, which bring the
+multiplexer takes group 0's shift clock through two more buffers, which bring the
 pass-through's flops into the group's window. The pass-through's second register is spread
 along the middle channel over column 2.
 
@@ -655,7 +658,7 @@ than the layers' resistance does.
   pin has 1.3 ohm per um, so 3 mA drops 13 mV over 3.4 um and 1.5 mV over 0.372 um. So the
   M7 straps come in VDD and VSS pairs, 0.2 um apart, that stand astride each stripe
   column's centre line (0.372 um from it), repeating 14 times in the column pitch of
-  148.176 um (10.584 um, 10.3% of M7). The stripe outputs that cross a column on M7 take at most 707 of its 2,146
+  148.608 um (10.615 um, 10.2% of M7). The stripe outputs that cross a column on M7 take at most 707 of its 2,146
   tracks (column 2, over the pass-through, in run r3), and the straps block 12%.
 - Each stripe meets the top at its M6 pins under every M7 strap of its net, through a V6
   array at a 0.078 um cut pitch.
@@ -664,9 +667,9 @@ than the layers' resistance does.
   1.96 um, VDD and VSS in turn at a 6.0 um pitch, which keeps the 1.0 um spacing that wide
   metal needs, a sheet of 1.23 ohm per square for each net. The sideways path is short only
   where a bump column lies near the centre line, so the bump array stands 9.5 um east of
-  centred on the outline, which puts every centre line within 2.7 um of a bump column
-  (54.4 um plus multiples of 50 um, against stripe centres at 107.1, 255.3, 403.5 and
-  551.7 um).
+  centred on the outline, which puts every centre line within 2.1 um of a bump column
+  (55.264 um plus multiples of 50 um, against stripe centres at 107.4, 256.0, 404.6 and
+  553.2 um).
 - Bump pads are 24 um square, and each feeds every M9 strap of its net that lies wholly
   under it, three or four straps over the pad's 24 um.
 

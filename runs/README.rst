@@ -405,6 +405,26 @@ top's area of runs p2 and p3 was not kept.
      - 0
      - 4,548
      - `Release 1.1 <release-1.1.rst>`_
+   * - r11
+     - nae_stripe
+     - routed from the RTL with the stream pairing, abort and test exit mends
+     - +10.1
+     - 0.0
+     - +8.0
+     - 5
+     - 0
+     - 7,252
+     - `Stream pairing, abort and test exit <r11-stream-pairing.rst>`_
+   * - r11
+     - nae_top
+     - routed from the same RTL, with the pixel multiplexer's shift delay (two buffers in the final build); own checks and partial sign-off runs for the record in the working build
+     - +9.4
+     - 0.0
+     - +6.0
+     - 332
+     - 0
+     - 4,659
+     - `Stream pairing, abort and test exit <r11-stream-pairing.rst>`_
    * - trial
      - nae_stripe
      - r9 stripe with a change in metal alone, whole sign-off
