@@ -46,5 +46,5 @@ nae_top,period_ns,0.6779
 nae_top,power_mw,500.089
 nae_top,setup_slack_ns,0.004092
 nae_top,synth_cells,17200
-nae_top,timed_endpoints,38814
+nae_top,timed_endpoints,39833
 nae_top,wire_length_um,602671

@@ -12,8 +12,12 @@ MAX_LENGTH = 700
 STRIPES = 8
 PASSTHRU_CHAINS = (0, 1)
 PASSTHRU_PREFIX = "u_passthru."
+# The reset synchronizers, the shift clock generator and the reset registers that test mode holds set stay off
+# the chains.
 NON_SCAN_FLOPS = ("u_test_ctrl.u_core_reset_sync.", "u_test_ctrl.u_pixel_reset_sync.",
-                  "u_clock_hub.u_shift_clock_gen.")
+                  "u_clock_hub.u_shift_clock_gen.", "u_egress.reset_reg$", "u_bus_stage0.reset_reg$",
+                  "u_bus_stage1.reset_reg$", "u_bus_stage2.reset_reg$", "u_bus_stage3.reset_reg$", "rst_reg$")
+STRIPE_NON_SCAN_FLOPS = ("rst_reg$",)
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S")
 
@@ -575,7 +579,8 @@ def main():
     if args.top == "nae_top":
         inner = [name for name, (cell, _p) in blocks["nae_stripe"].module.instances.items() if cell_kind(cell) == "flop"]
         for name in inner:
-            errors.append(f"stripe flop {name} has no scan twin")
+            if not name.startswith(STRIPE_NON_SCAN_FLOPS):
+                errors.append(f"stripe flop {name} has no scan twin")
 
     # PROBES
     # The stripe's probes carry its own order, and each stripe of the top must take the same
