@@ -1,6 +1,12 @@
 Release 1.0.1
 =============
 
+Release 1.0.1 is not signed off under the project's present checks: its layouts miss the
+stripe clock-pin limit that the stripe views now carry. The top drives the ``clk`` of
+stripes 2 and 6 from one leaf at 70 ps at SS against 43 ps, six of the eight stripe clock
+pins are over at FF, and ``make stripe-pin-margins`` fails on them (integration notes, What
+the engine gives the stripes). The record below is of the run as it was made.
+
 Release 1.0.1 is commit ``485dcc9``. It builds the layouts of release 1.0 (commit
 ``f583944``) byte for byte, and adds the top's row of ``runs/signoff.csv``, which release
 1.0's build lacked, so that the top's sign-off could compare its figures with a record. No

@@ -5,6 +5,91 @@ Short excerpts of the sign-off runs, newest first. The check lines are as printe
 order the checks ended; notes are left out except where they qualify a result, and long
 failure lines are cut.
 
+Release 1.2 candidate
+---------------------
+
+The whole runs of both levels with ``--release`` in the release 1.2 candidate's build
+(commit ``51da819``), as printed. The stripe::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 23 s
+    PASS  grid         7 of 7 items passed, 26 s
+    PASS  size         2 of 2 items passed, 30 s
+    PASS  structure    6 of 6 items passed, 34 s
+    PASS  design       14 of 14 items passed, 37 s
+    PASS  equiv        6 of 6 items passed, 114 s
+    PASS  electrical   19 of 19 items passed, 117 s
+    PASS  parasitics   3 of 3 items passed, 117 s
+    PASS  lvs          7 of 7 items passed, 120 s
+    PASS  corners      14 of 14 items passed, 120 s
+    PASS  slack        54 of 54 items passed, 121 s
+    PASS  crossings    4 of 4 items passed, 135 s
+    PASS  macros       7 of 7 items passed, 161 s
+    PASS  bench        13 of 13 items passed, 264 s
+    PASS  constrained  26 of 26 items passed, 323 s
+    PASS  exceptions   3 of 3 items passed, 323 s
+    PASS  clocks       15 of 15 items passed, 323 s
+    PASS  sdc          29 of 29 items passed, 324 s
+    PASS  coverage     3 of 3 items passed, 340 s
+    PASS  routing      6 of 6 items passed, 377 s
+    PASS  drc          3 of 3 items passed, 414 s
+            note: the deck ran on 37 of the die's 182 windows; --seed draws others
+    PASS  rtl          7 of 7 items passed, 468 s
+    PASS  power        3 of 3 items passed, 787 s
+    PASS  gatesim      20 of 20 items passed, 793 s
+    PASS  ir           2 of 2 items passed, 831 s
+    PASS  mutants      2 of 2 items passed, 839 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    figures: bench_cycles_per_16px=202 bench_steady_start_ns=12747 bench_steady_end_ns=23705 bench_cycles=45426 synth_cells=41641 die_area_um2=17748 core_ ...
+    SIGNOFF PASS nae_stripe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 30 s
+    PASS  structure    6 of 6 items passed, 32 s
+    PASS  placement    4 of 4 items passed, 41 s
+    PASS  design       14 of 14 items passed, 52 s
+    PASS  parasitics   3 of 3 items passed, 104 s
+    PASS  electrical   19 of 19 items passed, 108 s
+    PASS  slack        54 of 54 items passed, 110 s
+    PASS  corners      14 of 14 items passed, 110 s
+    PASS  equiv        6 of 6 items passed, 213 s
+    PASS  crossings    8 of 8 items passed, 240 s
+    PASS  grid         7 of 7 items passed, 255 s
+    PASS  coverage     3 of 3 items passed, 314 s
+    PASS  macros       7 of 7 items passed, 336 s
+    PASS  bench        17 of 17 items passed, 374 s
+    PASS  rtl          6 of 6 items passed, 396 s
+    PASS  power        5 of 5 items passed, 409 s
+    PASS  gatesim      24 of 24 items passed, 443 s
+    PASS  lvs          7 of 7 items passed, 474 s
+    PASS  routing      6 of 6 items passed, 771 s
+    PASS  ir           2 of 2 items passed, 991 s
+    PASS  exceptions   3 of 3 items passed, 1050 s
+    PASS  clocks       18 of 18 items passed, 1050 s
+    PASS  constrained  26 of 26 items passed, 1050 s
+    PASS  sdc          31 of 31 items passed, 1052 s
+    PASS  mutants      2 of 2 items passed, 1538 s
+    PASS  drc          3 of 3 items passed, 1646 s
+            note: the deck ran on 416 of the die's 2080 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    FAIL  record       18 of 19 items passed, 0 s
+            fail timed_endpoints: 39833, recorded as 38814 (within 776)
+    figures: bench_cycles_per_16px=202 bench_steady_start_ns=12747 bench_steady_end_ns=23705 bench_cycles=45426 synth_cells=17200 die_area_um2=2.0023e+05  ...
+    SIGNOFF FAIL nae_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
 Release 1.1
 -----------
 
