@@ -123,8 +123,10 @@ Not run
 -------
 
 - A release run of a commit with both mends, which release 1.2 needs.
-- The sign-off drc windows that no run drew on these layouts (the candidate's runs drew 37
-  of the stripe's 182 windows and 416 of the top's 2,080).
+- The sign-off drc windows that no run drew on these layouts. The candidate's runs drew 37
+  of the stripe's 182 windows and 416 of the top's 2,080; a drc run with seed 1 at each
+  level, in the working build on the same layouts, passed on as many again, and the overlap
+  of the two draws was not counted.
 - The engine's models against flat timing (``make handoff-models``), and the bad cases of
   the physical checks, the hand-off checks and the stripe models' comparison, on these
   layouts.
