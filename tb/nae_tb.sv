@@ -276,6 +276,7 @@ module nae_tb;
         int results;        // 0 for a frame that never computes
         bit cut_at_tuser;   // an abort may end this frame at the next frame's first beat
         bit packet_first;   // no key or value beat may be taken before the packet
+        int stray_packet;   // query beat of an illegal packet among the frame's queries, or -1
     } frame_t;
 
     frame_t frames[$];
@@ -398,6 +399,7 @@ module nae_tb;
         frame.results = width * height;
         frame.cut_at_tuser = 1'b0;
         frame.packet_first = 1'b0;
+        frame.stray_packet = -1;
         planned_results += width * height;
 
         for (int i = 0; i < width * rows; i++) begin
@@ -477,6 +479,21 @@ module nae_tb;
         frames[f].results = 0;
     endfunction
 
+    int stray_beat = -1;     // query beat of an illegal packet in mid-frame, -1 for none
+    int stray_frame = -1;
+
+    // Puts a flagged illegal packet among the queries of frame f, the last frame built so far,
+    // after the given number of them.
+    function automatic void add_stray_packet(int f, int queries, int width, int height);
+        int at;
+        at = frames[f].first_query + 1 + queries;
+        push_packet(width, height, 30, 128, 1'b1);
+        query_beats.insert(at, query_beats.pop_back());
+        frames[f].stray_packet = at;
+        stray_beat = at;
+        stray_frame = f;
+    endfunction
+
     // Result pixel (x, y) of a frame, with its neighbors in window order, column by column.
     function automatic pixel_t expected_result(frame_t frame, int x, int y);
         window_t keys;
@@ -501,7 +518,10 @@ module nae_tb;
 
     // Query beat of pixel (x, y) in band b of frame f.
     function automatic int query_index(int f, int b, int y, int x);
-        return frames[f].first_query + 1 + (b * frames[f].height + y) * 160 + x - 160 * b;
+        int index;
+        index = frames[f].first_query + 1 + (b * frames[f].height + y) * 160 + x - 160 * b;
+        if (frames[f].stray_packet >= 0 && index >= frames[f].stray_packet) index++;
+        return index;
     endfunction
 
     function automatic int kv_index(int f, int y, int i);
@@ -572,6 +592,8 @@ module nae_tb;
     longint key_since = 0;
     longint value_since = 0;
 
+    bit steady_offer = 1'b0;     // sources leave no valid gaps
+
     // A beat decided on at one edge is offered from the next.
     function automatic bit may_offer(beat_t beat, longint since);
         longint packet_edge;
@@ -584,7 +606,7 @@ module nae_tb;
             packet_edge = query_taken_edge(beat.after_packet);
             if (packet_edge < 0 || edge_now + 1 < packet_edge + beat.packet_delay) return 1'b0;
         end
-        if (source_gap > 0 && ($urandom % 100) < source_gap) return 1'b0;
+        if (source_gap > 0 && !steady_offer && ($urandom % 100) < source_gap) return 1'b0;
         return 1'b1;
     endfunction
 
@@ -987,6 +1009,9 @@ module nae_tb;
         bit holdback;       // query rows wait for their leading key and value row
         int stub_queries;   // queries of a frame aborted before any result, -1 for a whole frame
         bit stub_all_kv;    // the aborted frame keeps all its keys and values
+        int stray_after;    // queries before an illegal packet in the frame, -1 for none
+        int stray_width;
+        int stray_height;
     } plan_t;
 
     plan_t plans[$];
@@ -1006,6 +1031,7 @@ module nae_tb;
         plan.holdback = 1'b0;
         plan.stub_queries = -1;
         plan.stub_all_kv = 1'b0;
+        plan.stray_after = -1;
         plans.push_back(plan);
     endfunction
 
@@ -1013,6 +1039,14 @@ module nae_tb;
         plan_frame(160, 7, 30, 128, STYLE_RANDOM, 20);
         plans[plans.size() - 1].stub_queries = queries;
         plans[plans.size() - 1].stub_all_kv = all_kv;
+    endfunction
+
+    // An illegal packet goes out among the last planned frame's queries, after the given
+    // number of them.
+    function automatic void plan_stray_packet(int queries, int width, int height);
+        plans[plans.size() - 1].stray_after = queries;
+        plans[plans.size() - 1].stray_width = width;
+        plans[plans.size() - 1].stray_height = height;
     endfunction
 
     function automatic void plan_packet(int width, int height);
@@ -1036,6 +1070,9 @@ module nae_tb;
                               plans[i].data_rows, plans[i].query_pause);
                 if (plans[i].stub_queries >= 0)
                     make_stub(f, plans[i].stub_queries, plans[i].stub_all_kv);
+                if (plans[i].stray_after >= 0)
+                    add_stray_packet(f, plans[i].stray_after, plans[i].stray_width,
+                                     plans[i].stray_height);
             end
         end
     endfunction
@@ -1085,6 +1122,7 @@ module nae_tb;
                 plan_frame(160, 7, 12, 100, STYLE_RANDOM, 30);
                 plan_packet(100, 600);
                 plan_frame(160, 7, 25, 128, STYLE_RANDOM, 20);
+                plan_stray_packet(40, 320, 2048);
                 plan_packet(160, 3);
                 plan_packet(2720, 20);
                 plan_frame(160, 7, 70, 128, STYLE_RANDOM, 12);
@@ -1213,11 +1251,76 @@ module nae_tb;
         if (status_error !== 1'b1) fail($sformatf("status_error not set by %s", label));
     endtask
 
-    // The first two parts end with a core reset once status_error has risen, each for
-    // one kind of offence. The third opens with an illegal packet and then runs two whole
-    // frames, the first of which breaks every counting rule, so that the results show
-    // that the engine went by its own count.
+    // ILLEGAL PACKET IN MID-FRAME
+    // The packet goes out once the inputs have been idle for STRAY_IDLE cycles, and the next
+    // query and the next key and value beats are offered from the first edge after its
+    // transfer, without valid gaps, since a refusal only shows at the ports while a beat
+    // waits. With nothing ahead and every credit free, status_error must rise at edge 2, and
+    // all three inputs must refuse their beats at edges 1 to 3 and take them at edge 4.
+    localparam int STRAY_IDLE = 100;
+    localparam int STRAY_CLOSED = 3;
+    localparam int STRAY_WATCH = 32;     // edges over which the first transfers are reported
+
+    bit stray_checked = 1'b0;
+    string stream_names [3] = '{"query", "key", "value"};
+
+    task automatic check_stray_packet();
+        longint after;
+        longint rise;
+        longint reopen [3];
+        logic [2:0] offered;
+        logic [2:0] transfer;
+        rise = -1;
+        reopen = '{-1, -1, -1};
+        steady_offer = 1'b1;
+        while (query_taken_edge(stray_beat) < 0) @(posedge clk);
+        $display("BENCH NOTE illegal packet in mid-frame taken at cycle %0d after %0d %s",
+                 cycle, query_next - frames[stray_frame].first_query - 1,
+                 $sformatf("queries and %0d key and %0d value beats of frame %0d",
+                           key_next - frames[stray_frame].first_kv,
+                           value_next - frames[stray_frame].first_kv, stray_frame));
+        if (status_error !== 1'b0) fail("status_error not low before the illegal packet");
+
+        // Each edge sees the port values from before it.
+        for (after = 1; after <= STRAY_WATCH; after++) begin
+            @(posedge clk);
+            offered = {value_tvalid, key_tvalid, query_tvalid};
+            transfer = offered & {value_tready, key_tready, query_tready};
+            if (rise < 0 && status_error === 1'b1) rise = after - 1;
+            if ((after == 2 || after == 3) && status_error !== (after == 3))
+                fail($sformatf("status_error %b after edge %0d of an illegal packet, %s",
+                               status_error, after - 1, "which must set it at edge 2"));
+            for (int i = 0; i < 3; i++) begin
+                if (after <= STRAY_CLOSED + 1 && !offered[i])
+                    fail($sformatf("%s source idle at edge %0d after the illegal packet",
+                                   stream_names[i], after));
+                if (after <= STRAY_CLOSED && transfer[i])
+                    fail($sformatf("%s transfer at edge %0d after an illegal packet in mid-frame",
+                                   stream_names[i], after));
+                if (after == STRAY_CLOSED + 1 && !transfer[i])
+                    fail($sformatf("%s input refused its beat at edge %0d after an illegal packet",
+                                   stream_names[i], after));
+                if (after > STRAY_CLOSED && transfer[i] && reopen[i] < 0) reopen[i] = after;
+            end
+        end
+        $display("BENCH NOTE illegal packet: status_error rose at edge %0d, %s %0d, %0d and %0d",
+                 rise, "first query, key and value transfers at edges", reopen[0], reopen[1],
+                 reopen[2]);
+        steady_offer = 1'b0;
+        stray_checked = 1'b1;
+    endtask
+
+    // The first three parts end with a core reset once status_error has risen, each for
+    // one kind of offence, the third for an illegal packet with no frame in flight. The
+    // fourth runs two whole frames. The first of them takes an illegal packet after 40 of
+    // its queries, while its key and value source waits at beat 60, and then breaks every
+    // counting rule, so that the results show that the engine went by its own count.
     task automatic run_malformed();
+        string offences [3];
+        int stray_kv;
+        offences = '{"key_tuser and value_tuser that differ", "a misplaced query tlast",
+                     "an illegal packet"};
+        stray_kv = kv_index(2, 0, 60);
         source_gap = 10;
         key_beats[kv_index(0, 0, 30)].user = 1'b1;
         key_beats[kv_index(0, 0, 30)].flagged = 1'b1;
@@ -1234,19 +1337,30 @@ module nae_tb;
         query_beats[packet_at[0]].wait_phase = 2;
         query_beats[packet_at[1]].wait_kv = frames[3].first_kv;
         hold_frame(1, 1);
-        hold_frame(2, 2);
+        hold_frame(2, 3);
+        query_beats[stray_beat].wait_phase = 4;
+        key_beats[stray_kv].after_packet = stray_beat;
+        value_beats[stray_kv].after_packet = stray_beat;
 
         start_engine();
-        check_flag("key_tuser and value_tuser that differ");
-        core_reset(8, 0.5, 0);
 
-        // The key and value source must have reached this frame before the reset, or its
-        // first marked beat would open the next frame after realignment.
-        check_flag("a misplaced query tlast");
-        while (kv_accepted() <= frames[1].first_kv) @(posedge clk);
-        core_reset(8, 0.5, 1);
+        // One call of core_reset serves all three parts. Verilator gives each call a trigger
+        // of its own, and a 513th trigger made every run of the bench about 2% slower.
+        for (int part = 0; part < 3; part++) begin
+            check_flag(offences[part]);
 
-        check_flag("an illegal packet");
+            // The key and value source must have reached frame 1 before the reset, or its
+            // first marked beat would open the next frame after realignment.
+            if (part == 1) while (kv_accepted() <= frames[1].first_kv) @(posedge clk);
+            core_reset(8, 0.5, (part < 2) ? part : -1);
+        end
+
+        // illegal packet in mid-frame, once the inputs have been idle
+        while (query_next < stray_beat || kv_accepted() < stray_kv) @(posedge clk);
+        wait_cycles(STRAY_IDLE);
+        next_phase();
+        check_stray_packet();
+        check_flag("an illegal packet in mid-frame");
         while (results_of(3) < 320) @(posedge clk);
         end_with_reset(3);
     endtask
@@ -1785,6 +1899,8 @@ module nae_tb;
 
     task automatic finish_run();
         skip_silent_frames();
+        if (stray_beat >= 0 && !stray_checked)
+            fail("the illegal packet in mid-frame went unchecked");
         if (frame_index < frames.size())
             fail($sformatf("%0d frames missing results", frames.size() - frame_index));
         $display("BENCH NOTE run %s: %0d cycles, %0d results, %0d mismatches, status_error %0d",
