@@ -425,7 +425,7 @@ top's area of runs p2 and p3 was not kept.
      - 0
      - 4,659
      - `Stream pairing, abort and test exit <r11-stream-pairing.rst>`_
-   * - 1.2
+   * - 1.2 candidate
      - nae_stripe
      - release 1.2 candidate's build, whole sign-off with --release (passed)
      - +10.1
@@ -435,9 +435,29 @@ top's area of runs p2 and p3 was not kept.
      - 0
      - 7,252
      - `Release 1.2 <release-1.2.rst>`_
-   * - 1.2
+   * - 1.2 candidate
      - nae_top
      - release 1.2 candidate's build, whole sign-off with --release (failed its record of timed endpoints); scan simulations stopped in the chain check
+     - +9.4
+     - 0.0
+     - +6.0
+     - 332
+     - 0
+     - 4,659
+     - `Release 1.2 <release-1.2.rst>`_
+   * - 1.2
+     - nae_stripe
+     - release 1.2 build (commit 31d3c20), whole sign-off with --release (passed); layouts as the candidate's
+     - +10.1
+     - 0.0
+     - +8.0
+     - 5
+     - 0
+     - 7,252
+     - `Release 1.2 <release-1.2.rst>`_
+   * - 1.2
+     - nae_top
+     - release 1.2 build (commit 31d3c20), whole sign-off with --release (passed) and every project check; layouts as the candidate's
      - +9.4
      - 0.0
      - +6.0

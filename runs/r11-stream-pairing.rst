@@ -3,7 +3,8 @@ Stream pairing, abort and test exit
 
 Run r11 lays out both levels again from the RTL that mends the ingress, the abort and the
 test exit, with the group spacing fix at the top and the first real use of the routing
-stage's halfway slew buffer. The final layouts are those of commit ``51da819``, the release 1.2 commit.
+stage's halfway slew buffer. The final layouts are those of the release 1.2
+candidate, commit ``51da819``, and of release 1.2 itself, commit ``31d3c20``.
 
 Causes and changes
 ------------------

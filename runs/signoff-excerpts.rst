@@ -5,43 +5,43 @@ Short excerpts of the sign-off runs, newest first. The check lines are as printe
 order the checks ended; notes are left out except where they qualify a result, and long
 failure lines are cut.
 
-Release 1.2 candidate
----------------------
+Release 1.2
+-----------
 
-The whole runs of both levels with ``--release`` in the release 1.2 candidate's build
-(commit ``51da819``), as printed. The stripe::
+The whole runs of both levels with ``--release`` in the release 1.2 build (commit
+``31d3c20``), as printed. The stripe::
 
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         2 of 2 items passed, 0 s
     N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed, 23 s
-    PASS  grid         7 of 7 items passed, 26 s
-    PASS  size         2 of 2 items passed, 30 s
-    PASS  structure    6 of 6 items passed, 34 s
-    PASS  design       14 of 14 items passed, 37 s
-    PASS  equiv        6 of 6 items passed, 114 s
-    PASS  electrical   19 of 19 items passed, 117 s
-    PASS  parasitics   3 of 3 items passed, 117 s
-    PASS  lvs          7 of 7 items passed, 120 s
-    PASS  corners      14 of 14 items passed, 120 s
-    PASS  slack        54 of 54 items passed, 121 s
-    PASS  crossings    4 of 4 items passed, 135 s
-    PASS  macros       7 of 7 items passed, 161 s
-    PASS  bench        13 of 13 items passed, 264 s
-    PASS  constrained  26 of 26 items passed, 323 s
-    PASS  exceptions   3 of 3 items passed, 323 s
-    PASS  clocks       15 of 15 items passed, 323 s
-    PASS  sdc          29 of 29 items passed, 324 s
-    PASS  coverage     3 of 3 items passed, 340 s
-    PASS  routing      6 of 6 items passed, 377 s
-    PASS  drc          3 of 3 items passed, 414 s
+    PASS  placement    4 of 4 items passed, 19 s
+    PASS  grid         7 of 7 items passed, 24 s
+    PASS  size         2 of 2 items passed, 27 s
+    PASS  structure    6 of 6 items passed, 29 s
+    PASS  design       14 of 14 items passed, 61 s
+    PASS  equiv        6 of 6 items passed, 87 s
+    PASS  electrical   19 of 19 items passed, 100 s
+    PASS  macros       7 of 7 items passed, 100 s
+    PASS  parasitics   3 of 3 items passed, 101 s
+    PASS  corners      14 of 14 items passed, 104 s
+    PASS  slack        54 of 54 items passed, 105 s
+    PASS  lvs          7 of 7 items passed, 128 s
+    PASS  crossings    4 of 4 items passed, 158 s
+    PASS  bench        13 of 13 items passed, 215 s
+    PASS  coverage     3 of 3 items passed, 222 s
+    PASS  exceptions   3 of 3 items passed, 307 s
+    PASS  constrained  26 of 26 items passed, 307 s
+    PASS  clocks       15 of 15 items passed, 307 s
+    PASS  sdc          29 of 29 items passed, 308 s
+    PASS  drc          3 of 3 items passed, 364 s
             note: the deck ran on 37 of the die's 182 windows; --seed draws others
-    PASS  rtl          7 of 7 items passed, 468 s
-    PASS  power        3 of 3 items passed, 787 s
-    PASS  gatesim      20 of 20 items passed, 793 s
-    PASS  ir           2 of 2 items passed, 831 s
-    PASS  mutants      2 of 2 items passed, 839 s
+    PASS  rtl          7 of 7 items passed, 403 s
+    PASS  routing      6 of 6 items passed, 574 s
+    PASS  gatesim      20 of 20 items passed, 790 s
+    PASS  mutants      2 of 2 items passed, 820 s
+    PASS  power        3 of 3 items passed, 823 s
+    PASS  ir           2 of 2 items passed, 868 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        1 of 1 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
@@ -52,33 +52,49 @@ The whole runs of both levels with ``--release`` in the release 1.2 candidate's 
 The top::
 
     N/A   frozen       the configuration freezes nothing
-    N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   antenna      the kit has no antenna rules
-    PASS  size         2 of 2 items passed, 30 s
-    PASS  structure    6 of 6 items passed, 32 s
-    PASS  placement    4 of 4 items passed, 41 s
-    PASS  design       14 of 14 items passed, 52 s
-    PASS  parasitics   3 of 3 items passed, 104 s
-    PASS  electrical   19 of 19 items passed, 108 s
-    PASS  slack        54 of 54 items passed, 110 s
-    PASS  corners      14 of 14 items passed, 110 s
-    PASS  equiv        6 of 6 items passed, 213 s
-    PASS  crossings    8 of 8 items passed, 240 s
-    PASS  grid         7 of 7 items passed, 255 s
-    PASS  coverage     3 of 3 items passed, 314 s
-    PASS  macros       7 of 7 items passed, 336 s
-    PASS  bench        17 of 17 items passed, 374 s
-    PASS  rtl          6 of 6 items passed, 396 s
-    PASS  power        5 of 5 items passed, 409 s
-    PASS  gatesim      24 of 24 items passed, 443 s
-    PASS  lvs          7 of 7 items passed, 474 s
-    PASS  routing      6 of 6 items passed, 771 s
-    PASS  ir           2 of 2 items passed, 991 s
-    PASS  exceptions   3 of 3 items passed, 1050 s
-    PASS  clocks       18 of 18 items passed, 1050 s
-    PASS  constrained  26 of 26 items passed, 1050 s
-    PASS  sdc          31 of 31 items passed, 1052 s
+    PASS  size         2 of 2 items passed, 31 s
+    PASS  structure    6 of 6 items passed, 38 s
+    PASS  placement    4 of 4 items passed, 43 s
+    PASS  design       14 of 14 items passed, 67 s
+    PASS  parasitics   3 of 3 items passed, 101 s
+    PASS  electrical   19 of 19 items passed, 101 s
+    PASS  corners      14 of 14 items passed, 102 s
+    PASS  slack        54 of 54 items passed, 103 s
+    PASS  rtl          6 of 6 items passed, 127 s
+    PASS  equiv        6 of 6 items passed, 133 s
+    PASS  bench        17 of 17 items passed, 223 s
+    PASS  grid         7 of 7 items passed, 241 s
+    PASS  crossings    8 of 8 items passed, 246 s
+    PASS  macros       7 of 7 items passed, 347 s
+    PASS  gatesim      24 of 24 items passed, 370 s
+    PASS  coverage     3 of 3 items passed, 374 s
+    PASS  power        5 of 5 items passed, 406 s
+    PASS  lvs          7 of 7 items passed, 451 s
+    PASS  routing      6 of 6 items passed, 634 s
+    PASS  ir           2 of 2 items passed, 794 s
+    PASS  clocks       18 of 18 items passed, 829 s
+    PASS  constrained  26 of 26 items passed, 829 s
+    PASS  exceptions   3 of 3 items passed, 829 s
+    PASS  sdc          31 of 31 items passed, 830 s
+    PASS  mutants      2 of 2 items passed, 1376 s
+    PASS  drc          3 of 3 items passed, 1478 s
+            note: the deck ran on 416 of the die's 2080 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    figures: bench_cycles_per_16px=202 bench_steady_start_ns=12747 bench_steady_end_ns=23705 bench_cycles=45426 synth_cells=17200 die_area_um2=2.0023e+05  ...
+    SIGNOFF PASS nae_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.2 candidate
+---------------------
+
+The candidate's stripe run (commit ``51da819``) printed the same check lines as the
+release's, with other times. The end of its top run::
+
     PASS  mutants      2 of 2 items passed, 1538 s
     PASS  drc          3 of 3 items passed, 1646 s
             note: the deck ran on 416 of the die's 2080 windows; --seed draws others
@@ -87,7 +103,6 @@ The top::
     N/A   faults       no [[fault]] is listed for this run
     FAIL  record       18 of 19 items passed, 0 s
             fail timed_endpoints: 39833, recorded as 38814 (within 776)
-    figures: bench_cycles_per_16px=202 bench_steady_start_ns=12747 bench_steady_end_ns=23705 bench_cycles=45426 synth_cells=17200 die_area_um2=2.0023e+05  ...
     SIGNOFF FAIL nae_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
 
 Release 1.1
