@@ -1,6 +1,38 @@
 Hand-off models against flat timing
 ===================================
 
+Release 1.2 layouts
+-------------------
+
+The comparison was made again on the release 1.2 layouts, after the release run of
+``31d3c20``, in its checkout: ``make handoff-models`` in the router's timer, then with
+``MODELS_TOOL=openroad MODELS_MODES=func``. The method is the one given for run r3 below.
+Slack in ps. The model reads the same in both timers.
+
+===== ====== ================ ===== ======= ====== ========== ======== ========== ==================
+Mode  Corner Path             Check Flat,   Model  Model less Flat,    Model less Worst flat port
+                                    router         flat       OpenROAD flat
+===== ====== ================ ===== ======= ====== ========== ======== ========== ==================
+func  SS     port to register setup 9.6     10.1   +0.5       9.8      +0.3       key_tvalid
+func  SS     port to register hold  32.6    32.8   +0.1       32.8     0.0        pix_in[18]
+func  SS     register to port setup 51.8    51.4   -0.4       51.9     -0.5       pix_out[129]
+func  SS     register to port hold  113.4   112.9  -0.5       113.1    -0.2       pix_out[12]
+func  FF     port to register setup 158.3   158.7  +0.4       158.2    +0.5       mbist_start
+func  FF     port to register hold  8.4     9.3    +0.9       8.3      +1.0       pix_in[246]
+func  FF     register to port setup 172.3   172.2  -0.1       172.4    -0.2       pix_out[62]
+func  FF     register to port hold  57.5    58.0   +0.5       57.8     +0.2       result_tdata[151]
+===== ====== ================ ===== ======= ====== ========== ======== ========== ==================
+
+Shift and capture, timed flat only in the router's timer: worst port-to-register setup
+628.4 ps at SS and 656.0 ps at FF (``rst_n``), hold 24.3 ps at SS (``pix_in[18]``) and
+12.7 ps at FF (``pix_in[246]``), register-to-port setup 2,052.6 ps at SS and 2,207.5 ps at
+FF, hold 101.1 ps at SS and 56.7 ps at FF, the same in both modes.
+
+On these layouts the model is optimistic by at most 1.0 ps on the worst rows (hold at
+``pix_in[246]`` at FF, 9.3 against 8.3 flat in OpenROAD), and the two timers agree on the
+flat figures to 0.3 ps. Only the worst port of each row was compared; the port-by-port
+spread, the typical model, and shift and capture in OpenROAD were not.
+
 Release 1.0 layouts
 -------------------
 
