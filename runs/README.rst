@@ -465,6 +465,26 @@ top's area of runs p2 and p3 was not kept.
      - 0
      - 4,659
      - `Release 1.2 <release-1.2.rst>`_
+   * - drc seeds 1.2
+     - both
+     - release 1.2 layouts (working build), sign-off drc alone with seeds 1 to 12 (stripe) and 1 to 5 (top)
+     - not run
+     - not run
+     - not run
+     - not run
+     - every run passed; 137 of 182 and 1,171 of 2,080 windows drawn with the release run
+     - not measured
+     - `Release 1.2 <release-1.2.rst>`_
+   * - hm 1.2
+     - nae_top
+     - release 1.2 layouts, models against flat
+     - +9.6 (flat func SS, router's timer)
+     - not run
+     - +8.4 (flat func FF)
+     - not run
+     - not run
+     - not measured
+     - `Hand-off models against flat timing <handoff-models.rst>`_
    * - trial
      - nae_stripe
      - r9 stripe with a change in metal alone, whole sign-off

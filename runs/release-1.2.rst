@@ -86,10 +86,6 @@ Hand-off set
 ``make handoff`` ran as part of the top's step and wrote 38 files, 36 of them listed in
 ``build/handoff/MANIFEST.txt`` with commit ``31d3c20``, and its checks passed.
 
-After the release run, in the same checkout, ``make handoff-models`` compared the engine's
-models with flat timing of these layouts (`Hand-off models against flat timing
-<handoff-models.rst>`_). It is not part of ``make signoff``.
-
 The candidate
 -------------
 
@@ -110,12 +106,26 @@ Commit ``2b66295`` lists the held reset registers in the chain check and renews
 ``timed_endpoints`` by a partial run of the top with ``--only constrained --record``. The
 release run above is the first whole run with both.
 
+After the release run
+---------------------
+
+These ran on the same layouts after the release run and are not part of ``make signoff``.
+
+- In the release checkout, ``make handoff-models`` compared the engine's models with flat
+  timing, in the router's timer and in OpenROAD (`Hand-off models against flat timing
+  <handoff-models.rst>`_): the model is at most 1.0 ps optimistic on the worst rows.
+- In the release checkout, the bad cases of the physical checks (nine), the hand-off
+  checks (six), the stripe models' comparison (three) and the scan simulations each
+  failed, as they must: ``make physical-checks-cases``, ``handoff-cases``,
+  ``handoff-stripe-models-cases`` and ``scan-sim-cases``.
+- In the working build, whose DEFs and GDS are the same files, sign-off drc runs with
+  ``--only drc`` and seeds 1 to 12 at the stripe and 1 to 5 at the top all passed.
+  ``scripts/drc_windows.py`` counts the windows that they and the release run drew together:
+  137 of the stripe's 182 and 1,171 of the top's 2,080. The count rests on that script's
+  assumed window grid.
+
 Not run
 -------
 
-- The sign-off drc windows that no run drew on these layouts. Each release run, and each
-  of the candidate's, drew 37 of the stripe's 182 windows and 416 of the top's 2,080. A drc
-  run with seed 1 at each level, in the working build on the same layouts, passed on as
-  many again. How far these draws overlap was not counted.
-- The bad cases of the physical checks, the hand-off checks and the stripe models'
-  comparison on these layouts.
+- The drc windows that no run drew: the stripe's other 45, each over a line-buffer macro,
+  and the top's other 909.
