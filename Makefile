@@ -139,6 +139,11 @@ CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 UNIT_DIR = $(realpath $(BUILD))/unit
 verilate = cd $(UNIT_DIR) && rm -f $1$3.log && { verilator --binary --timing -Wno-fatal -j 4 --top-module $1 --Mdir obj_$1$3 -o $1 $2 > $1$3.build.log 2>&1 && ./obj_$1$3/$1 > $1$3.log 2>&1; grep "^BENCH" $1$3.log; grep -q "^BENCH PASS" $1$3.log; }
 
+LANE_RTL = $(wildcard $(CURDIR)/rtl/lane_*.v)
+# The stripe and what it instantiates: the lanes, the line-buffer model and the kit's clock gate and buffers.
+STRIPE_RTL = $(filter-out %/nae_top.v,$(wildcard $(CURDIR)/rtl/*.v)) $(CURDIR)/model/fakeram_256x64.v \
+  -v $(CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v -v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
 .PHONY: unit-tests
 unit-tests:
 	@mkdir -p $(BUILD)/unit
@@ -148,3 +153,15 @@ unit-tests:
 	sed 's/if (!test_mode) begin/if (1'"'"'b0) begin/' rtl/nae_shift_clock_gen.v > $(BUILD)/unit/unreset_shift_clock_gen.v
 	! { $(call verilate,shift_clock_gen_tb,$(CURDIR)/tests/shift_clock_gen_tb.sv $(UNIT_DIR)/unreset_shift_clock_gen.v -v $(CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v,_unreset); }
 	grep -q "start state gives clocks" $(BUILD)/unit/shift_clock_gen_tb_unreset.log
+	$(call verilate,lane_attend_tb,$(CURDIR)/tests/lane_attend_tb.sv $(LANE_RTL))
+	# The lane bench must fail on a lane whose result flag is set, not cleared, by the reset:
+	# the first edge after the reset then shows a result that no value pass gave.
+	rm -rf $(UNIT_DIR)/set_res_valid && mkdir $(UNIT_DIR)/set_res_valid && cp $(LANE_RTL) $(UNIT_DIR)/set_res_valid/
+	sed 's/res_valid <= 1'"'"'b0;/res_valid <= 1'"'"'b1;/' rtl/lane_attend.v > $(UNIT_DIR)/set_res_valid/lane_attend.v
+	! cmp -s rtl/lane_attend.v $(UNIT_DIR)/set_res_valid/lane_attend.v
+	! { $(call verilate,lane_attend_tb,$(CURDIR)/tests/lane_attend_tb.sv $(UNIT_DIR)/set_res_valid/*.v,_set_res_valid); }
+	grep -q "with no value pass pending" $(BUILD)/unit/lane_attend_tb_set_res_valid.log
+	$(call verilate,stripe_tb,$(CURDIR)/tests/stripe_tb.sv $(STRIPE_RTL))
+	# The stripe bench must fail when one expected result bit is flipped (+corrupt).
+	cd $(UNIT_DIR) && ./obj_stripe_tb/stripe_tb +corrupt > stripe_tb_corrupt.log 2>&1; ! grep -q "^BENCH PASS" $(UNIT_DIR)/stripe_tb_corrupt.log
+	grep -q "^BENCH FAIL" $(BUILD)/unit/stripe_tb_corrupt.log

@@ -541,9 +541,9 @@ module lane_attend_tb;
         $display("lane bench: %0d score items at the lag limit, %0d value passes at the earliest cycle, %0d back-to-back heads",
                  lag_limit_hits, tight_value_starts, back_to_back_heads);
         if (errors == 0)
-            $display("LANE PASS");
+            $display("BENCH PASS");
         else begin
-            $display("LANE FAIL: %0d errors", errors);
+            $display("BENCH FAIL (%0d errors)", errors);
             $error("lane bench failed");
         end
         $finish;

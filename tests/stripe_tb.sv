@@ -480,9 +480,12 @@ module stripe_tb;
         run_case(3, tall);
         run_case(7, tall);
         run_mbist();
-        if (failed_cases != 0)
+        if (failed_cases != 0) begin
+            $display("BENCH FAIL (%0d of 4 cases)", failed_cases);
             $fatal(1, "stripe bench: %0d of 4 cases failed", failed_cases);
+        end
         $display("stripe bench: all 4 cases passed");
+        $display("BENCH PASS");
         $finish;
     end
 
