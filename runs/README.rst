@@ -475,6 +475,16 @@ top's area of runs p2 and p3 was not kept.
      - every run passed; 137 of 182 and 1,171 of 2,080 windows drawn with the release run
      - not measured
      - `Release 1.2 <release-1.2.rst>`_
+   * - after 1.2
+     - both
+     - no flow; bench, coverage, gate simulation and CI of the commits after release 1.2, bench time, unit benches
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
+     - `Runs after release 1.2 <after-1.2.rst>`_
    * - hm 1.2
      - nae_top
      - release 1.2 layouts, models against flat

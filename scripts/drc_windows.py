@@ -4,7 +4,7 @@
 The sign-off's drc runs its deck on a drawn sample of the die's windows of about 10 um, one clip each
 (drc/window*.gds). This script takes the windows to be ceil(width / 10 um) x ceil(height / 10 um) equal parts of
 the die; that is an assumption read from the clips, not from the sign-off, and it gives the window counts that the
-sign-off prints (182 for the stripe, 2,048 for the top). Each clip holds the layout inside its window and a small
+sign-off prints (182 for the stripe, 2,080 for the release 1.2 top). Each clip holds the layout inside its window and a small
 margin; the clip's window is taken as the one that holds the median centre of its layers' extents, counted over
 the layers that stay within 15 um. Were the assumption wrong, clips would fall into wrong or shared windows and the
 count would be off. This judges nothing: it lists the windows that the given runs drew together, so
