@@ -28,9 +28,11 @@ Input streams (west edge)
 The three inputs are AXI4-Stream slaves. A transfer happens on a rising edge of ``clk``
 where ``tvalid`` and ``tready`` are both high. Within a frame the three handshakes are
 independent, and the engine pairs keys with values inside. A frame's configuration packet
-is taken on the same edge as the frame's first key and value beats, and after a frame's
-last key or value beat that input refuses transfers until the next packet is taken
-(specification, Errors).
+is taken on the same edge as the frame's first key and value beats, also when it aborts
+the frame in flight, and after a frame's last key or value beat that input refuses
+transfers until the next packet is taken (specification, Errors). The query input raises
+``query_tready`` only for a beat that it has seen offered for a cycle, so it takes at most
+one beat every other cycle.
 
 ================ ===== ===== ===== =======================================================
 Port             Dir   Width Clock Meaning

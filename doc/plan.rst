@@ -152,12 +152,15 @@ Event                                       What the engine does
 A legal packet before the current frame's   Aborts the frame (below) and starts the new one
 last query                                  with this packet
 Packet with illegal width or height         Ignores the packet, also in mid-frame or with a
-                                            configuration pending. In mid-frame the three
-                                            inputs refuse transfers at the three edges
-                                            after its transfer and then go on. A source
-                                            sends no keys or values for such a frame, since
-                                            the next legal packet is taken with the first
-                                            key and value beats that wait at the inputs
+                                            configuration pending. In mid-frame, with edges
+                                            counted as under Abort, the key and value inputs
+                                            refuse transfers from edge 2, the query input
+                                            takes the packet at edge 4 at the earliest, and
+                                            all three go on two edges after it is taken.
+                                            A source sends no keys or values for such a
+                                            frame, since the next legal packet is taken
+                                            with the first key and value beats that wait
+                                            at the inputs
 ``tlast`` set where the count does not end  Goes on by its own count, so the beat is taken
 a band row, or clear where it does          as if ``tlast`` were right
 ``key_tuser`` or ``value_tuser`` set on a   Goes on by its own count and takes the beat as
@@ -167,36 +170,44 @@ realignment)
 =========================================== ===============================================
 
 ``status_error`` rises at the edge at which the ingress starts to pass a faulty beat on to
-the stripes, or at the second edge after a faulty packet reaches the head of the ingress's
-query buffer. Either follows every beat taken before it on the same input, so the delay
-from the transfer depends on the traffic ahead (credits, and for an aborting packet the
-aborted frame's own packet if that has not yet been passed on). With nothing ahead and
-credits free, it is one edge after a beat's transfer and two after a packet's.
+the stripes, at the second edge after an illegal packet reaches the head of the ingress's
+query buffer, or when an abort takes effect (``D`` below). Each follows every beat taken
+before it on the same input, so the delay depends on the traffic ahead (credits, and for
+an aborting packet the aborted frame's own packet if that has not yet been passed on).
+With nothing ahead and credits free, it is one edge after a beat's transfer, two after an
+illegal packet's, and four after an aborting packet is first offered.
 
 Each input counts its own frame's beats from the configuration. Within a frame the key and
 value handshakes are independent, and the ingress pairs the two streams inside, at the
 heads of their input buffers. After a frame's last key beat the key input refuses
 transfers until the next packet is taken, and the value input likewise, so no key or value
-beat of a frame is taken before its packet. After a frame's last query the query input
-takes and drops queries without ``query_tuser``, at most one every other cycle, and holds a
-legal packet until its pair is offered. The ingress never trusts ``tlast`` or ``tuser`` for
-position, apart from the realignment below.
+beat of a frame is taken before its packet. The query input looks at every beat for a
+cycle before it raises ``query_tready``, so it takes at most one beat every other cycle
+and never takes a packet that it has not decoded. After a frame's last query it takes and
+drops queries without ``query_tuser``. It holds a legal packet at the port, also one that
+aborts a frame, until the packet's pair is offered, and then takes the three beats on one
+edge. The ingress never trusts ``tlast`` or ``tuser`` for position, apart from the
+realignment below.
 
 Abort
 ~~~~~
 
-A legal packet taken before the last query of the frame in flight aborts that frame (the
-victim). From the edge after the packet's transfer all three inputs refuse transfers. The
-abort takes effect at the decode (``D`` below), two edges after the packet reaches the head
-of the ingress's query buffer. The ingress drops the victim's queries still ahead of it, one
-a cycle once no query is being passed on. The table counts edges from the packet's transfer.
+A legal packet offered before the last query of the frame in flight aborts that frame
+(the victim). The packet waits at the port until the new frame opens. The ingress drops
+the victim's queries still in its query buffer, one a cycle once no query is being passed
+on, and the abort takes effect (``D`` below) once the buffer is empty and the victim's own
+packet has been passed on. The table counts edges from the first edge at which the packet
+is offered.
 
 ======================== =================================================================
 Edge                     Event
 ======================== =================================================================
-1                        All three inputs refuse transfers.
-2 at the earliest (D)    ``status_error`` rises.
-4 at the earliest        The key and value inputs each take and drop the victim's beats
+1                        The query input sees the packet. The key and value inputs may
+                         still take a beat of the victim at this edge.
+2                        The key and value inputs refuse transfers.
+3                        The packet is decoded as legal.
+4 at the earliest (D)    ``status_error`` rises.
+5 at the earliest        The key and value inputs each take and drop the victim's beats
                          without ``tuser``, at most one every other cycle, and hold a beat
                          with ``tuser``. An input whose buffer is full waits for room.
                          After D the only room before the clear comes from a key and value
@@ -209,9 +220,8 @@ D + 3 at the earliest    The clear starts, once the egress has delivered every f
                          cycles, as a core reset does, but keeps ``status_error``. The
                          inputs refuse transfers during the clear.
 D + 21 at the earliest   The key and value inputs go on dropping the victim's remaining
-                         beats, then take a marked key beat and a marked value beat on one
-                         edge, the new frame's first pair. The held packet gives the new
-                         frame's configuration.
+                         beats. The packet, a marked key beat and a marked value beat are
+                         then taken on one edge, as at any frame start.
 pair + 2 at the earliest The query input takes the new frame's first query.
 ======================== =================================================================
 
@@ -222,10 +232,9 @@ lost. With ``result_tready`` low, the clear waits for the consumer.
 
 After an aborting packet a source may send the victim's remaining key and value beats and
 then the new frame's, first pair first. The victim's first pair always went with the
-victim's packet. The new frame's first pair may be offered as soon as the packet has been
-taken, but no key or value beat of the new frame may be offered before, not even in the
-cycle of the packet's transfer. While the victim's count is open such a beat is taken as
-the victim's, and the new frame never starts.
+victim's packet. A key or value beat of the new frame may be offered only after the first
+edge at which the packet is offered (edge 1), since until then the victim's count is open.
+A beat offered earlier can be taken as the victim's, and the new frame then never starts.
 
 Realignment
 ~~~~~~~~~~~
@@ -236,10 +245,8 @@ inputs each take and drop beats up to their own first beat with ``tuser`` set. D
 beats are taken at most every other cycle. The packet and the two marked beats then wait
 and are taken together, as at any frame start, so each stream realigns on its own mark and
 the first beats taken are the first pixel of a new frame on every stream. A core reset
-loses a frame's packet together with its first pair, or neither. The one exception is an
-aborting packet, which is taken alone: a core reset after it and before the new frame's
-first pair is taken loses the packet, and if the source then still offers that pair, the
-next packet is taken with it.
+loses a frame's packet together with its first pair, or neither. An aborting packet that
+is still waiting at a core reset opens its frame after the reset, like any other.
 
 Resets
 ------

@@ -54,10 +54,11 @@ module nae_ingress (
     wire       frame_clear = rst || clear;
 
     // INPUT SKID BUFFERS
-    // Between frames, and while keys and values realign, the inputs hold tready low and
-    // watch the offered beats, which AXI4-Stream keeps in place until they are taken. A
-    // packet and the first key and value beats of its frame are then taken on one edge,
-    // so a reset loses all three or none of them.
+    // The query input holds tready low and looks at each offered beat before it takes
+    // it, which AXI4-Stream keeps in place until then, so a packet is never taken by
+    // surprise. A legal packet, also one that aborts a frame, waits at the port and is
+    // taken on one edge with its frame's first key and value beats, so a reset loses
+    // all three or none of them.
     wire         query_head_valid;
     wire [257:0] query_head;
     wire         key_head_valid;
@@ -119,8 +120,7 @@ module nae_ingress (
     // INPUT GATES
     localparam [1:0] GATE_WATCH = 2'd0;    // no frame open, stray queries dropped
     localparam [1:0] GATE_COUNT = 2'd1;    // frame open, queries counted
-    localparam [1:0] GATE_CHECK = 2'd2;    // packet taken in the frame, being decoded
-    localparam [1:0] GATE_ABORT = 2'd3;    // aborting packet held until its pair
+    localparam [1:0] GATE_ABORT = 2'd2;    // aborting packet held at the port
 
     localparam [1:0] KV_DROP  = 2'd0;      // unmarked beats dropped, a marked one waits
     localparam [1:0] KV_WAIT  = 2'd1;      // frame done, the next beat waits
@@ -130,10 +130,8 @@ module nae_ingress (
     reg  [1:0]  key_gate;
     reg  [1:0]  value_gate;
     reg         taking_frame;
-    reg         taking_pair;
     reg         taking_packet;
     reg         abort_cleared;
-    reg         check_decoded;
 
     wire query_transfer   = query_tvalid && query_tready;
     wire key_transfer     = key_tvalid && key_tready;
@@ -152,8 +150,7 @@ module nae_ingress (
     reg [3:0]  seen_last_band;
     reg [10:0] seen_last_row;
 
-    wire seen_capture = query_tvalid && query_tuser
-                        && (query_gate == GATE_WATCH || query_gate == GATE_COUNT && query_transfer);
+    wire seen_capture = query_offer && query_tuser;
 
     wire [6:0]  seen_units   = seen_width[11:5];
     wire [14:0] seen_product = seen_units * 8'd205;
@@ -164,8 +161,8 @@ module nae_ingress (
             seen_packet    <= 1'b0;
             decoded_packet <= 1'b0;
         end else begin
-            seen_packet    <= query_gate == GATE_WATCH && query_offer && query_tuser;
-            decoded_packet <= seen_packet && query_gate == GATE_WATCH && query_offer;
+            seen_packet    <= query_offer && query_tuser;
+            decoded_packet <= seen_packet && query_offer;
         end
         if (seen_capture) begin
             seen_width  <= query_tdata[15:0];
@@ -192,46 +189,43 @@ module nae_ingress (
     wire value_ends;
 
     // Take decisions, each raising tready for the next edge
+    // A packet offered in a frame stops the key and value inputs until it is decoded,
+    // so no beat of the next frame can be counted as the frame in flight's.
+    wire packet_waits  = query_tvalid && query_tuser;
+    wire frame_opens   = query_gate == GATE_WATCH || query_gate == GATE_ABORT && abort_cleared;
     wire key_opener    = key_offer && (key_gate == KV_WAIT || key_gate == KV_DROP && key_tuser);
     wire value_opener  = value_offer && (value_gate == KV_WAIT || value_gate == KV_DROP && value_tuser);
-    wire start_frame   = inputs_ready && query_gate == GATE_WATCH && decoded_packet && seen_legal
+    wire start_frame   = inputs_ready && frame_opens && decoded_packet && seen_legal
                          && query_offer && key_opener && value_opener
                          && query_room && key_room && value_room;
-    wire start_pair    = inputs_ready && query_gate == GATE_ABORT && abort_cleared
-                         && key_offer && key_tuser && key_gate == KV_DROP
-                         && value_offer && value_tuser && value_gate == KV_DROP
-                         && key_room && value_room;
-    wire take_illegal  = inputs_ready && query_gate == GATE_WATCH && decoded_packet && !seen_legal
+    wire take_illegal  = inputs_ready && query_gate != GATE_ABORT && decoded_packet && !seen_legal
                          && query_offer;
+    wire abort_taken   = query_gate == GATE_COUNT && decoded_packet && seen_legal && query_offer;
     wire drop_query    = inputs_ready && query_gate == GATE_WATCH && query_offer && !query_tuser;
-    wire kv_unchecked  = query_gate != GATE_CHECK && !(query_gate == GATE_COUNT && query_transfer && query_tuser);
+    wire kv_unchecked  = !(query_gate == GATE_COUNT && packet_waits);
     wire drop_key      = inputs_ready && kv_unchecked && key_gate == KV_DROP && key_offer && !key_tuser;
     wire drop_value    = inputs_ready && kv_unchecked && value_gate == KV_DROP && value_offer && !value_tuser;
-    wire query_counted = inputs_ready && query_gate == GATE_COUNT
-                         && !(query_transfer && (query_tuser || query_count_end));
+    wire query_counted = inputs_ready && query_gate == GATE_COUNT && query_offer && !query_tuser;
     wire key_counted   = inputs_ready && kv_unchecked && key_gate == KV_COUNT && !(key_transfer && key_ends);
     wire value_counted = inputs_ready && kv_unchecked && value_gate == KV_COUNT && !(value_transfer && value_ends);
 
     assign query_open  = query_counted || start_frame || take_illegal || drop_query;
-    assign key_open    = key_counted || start_frame || start_pair || drop_key;
-    assign value_open  = value_counted || start_frame || start_pair || drop_value;
+    assign key_open    = key_counted || start_frame || drop_key;
+    assign value_open  = value_counted || start_frame || drop_value;
 
     // Dropped beats complete their transfer but are not stored
     assign query_store = query_tvalid && (query_gate == GATE_COUNT || taking_frame || taking_packet);
-    assign key_store   = key_tvalid && (key_gate == KV_COUNT || taking_frame || taking_pair);
-    assign value_store = value_tvalid && (value_gate == KV_COUNT || taking_frame || taking_pair);
+    assign key_store   = key_tvalid && (key_gate == KV_COUNT || taking_frame);
+    assign value_store = value_tvalid && (value_gate == KV_COUNT || taking_frame);
 
     wire frame_taken = taking_frame && query_transfer;
-    wire pair_taken  = taking_pair && key_transfer;
 
     always @(posedge clk) begin
         if (rst) begin
             taking_frame  <= 1'b0;
-            taking_pair   <= 1'b0;
             taking_packet <= 1'b0;
         end else begin
             taking_frame  <= start_frame;
-            taking_pair   <= start_pair;
             taking_packet <= take_illegal;
         end
     end
@@ -240,26 +234,18 @@ module nae_ingress (
         if (rst) begin
             query_gate    <= GATE_WATCH;
             abort_cleared <= 1'b0;
-            check_decoded <= 1'b0;
         end else begin
             case (query_gate)
-                GATE_WATCH:
+                GATE_COUNT:
+                    if (abort_taken)
+                        query_gate <= GATE_ABORT;
+                    else if (query_transfer && !query_tuser && query_count_end)
+                        query_gate <= GATE_WATCH;
+                default:
                     if (frame_taken)
                         query_gate <= GATE_COUNT;
-                GATE_COUNT:
-                    if (query_transfer && query_tuser)
-                        query_gate <= GATE_CHECK;
-                    else if (query_transfer && query_count_end)
-                        query_gate <= GATE_WATCH;
-                GATE_CHECK:
-                    if (check_decoded)
-                        query_gate <= seen_legal ? GATE_ABORT : GATE_COUNT;
-                default:
-                    if (pair_taken)
-                        query_gate <= GATE_COUNT;
             endcase
-            check_decoded <= query_gate == GATE_CHECK && !check_decoded;
-            if (query_gate != GATE_ABORT || pair_taken)
+            if (query_gate != GATE_ABORT || frame_taken)
                 abort_cleared <= 1'b0;
             else if (clear)
                 abort_cleared <= 1'b1;
@@ -267,7 +253,7 @@ module nae_ingress (
     end
 
     always @(posedge clk) begin
-        if (frame_taken || pair_taken) begin
+        if (frame_taken) begin
             query_count_column    <= 8'd0;
             query_count_row       <= 11'd0;
             query_count_band      <= 4'd0;
@@ -288,12 +274,10 @@ module nae_ingress (
         end
     end
 
-    wire abort_taken = query_gate == GATE_CHECK && check_decoded && seen_legal;
-
     nae_stream_count u_key_count (
         .clk         (clk),
         .rst         (rst),
-        .open_frame  (frame_taken || pair_taken),
+        .open_frame  (frame_taken),
         .abort       (abort_taken),
         .take        (key_transfer),
         .last_row    (seen_last_row),
@@ -305,7 +289,7 @@ module nae_ingress (
     nae_stream_count u_value_count (
         .clk         (clk),
         .rst         (rst),
-        .open_frame  (frame_taken || pair_taken),
+        .open_frame  (frame_taken),
         .abort       (abort_taken),
         .take        (value_transfer),
         .last_row    (seen_last_row),
@@ -438,6 +422,21 @@ module nae_ingress (
     wire       kv_frame_end = kv_row_end && kv_last_row && kv_last_band;
     wire [7:0] kv_mask      = kv_group[7:0] | (kv_run < 5'd6 ? kv_group[8:1] : 8'd0);
 
+    // A legal packet taken but not yet passed on
+    reg  config_behind;
+    wire start_config;
+
+    always @(posedge clk) begin
+        if (rst)
+            config_behind <= 1'b0;
+        else if (frame_taken)
+            config_behind <= 1'b1;
+        else if (start_config)
+            config_behind <= 1'b0;
+    end
+
+    wire victim_ahead = query_gate == GATE_ABORT && !config_behind;
+
     // BEAT SEQUENCER
     reg         busy;                      // a pixel is part sent
     reg         busy_kv;
@@ -445,14 +444,14 @@ module nae_ingress (
     reg  [7:0]  busy_mask;
     reg         prefer_kv;
 
-    wire query_pixel_ok = query_state == Q_ACTIVE && query_gate != GATE_ABORT && query_head_valid && !query_user
+    wire query_pixel_ok = query_state == Q_ACTIVE && !victim_ahead && query_head_valid && !query_user
                           && (query_stripe & ~has_query_pixel) == 8'd0;
     wire config_ok      = query_state == Q_IDLE && packet_ready && packet_legal
                           && !pending_valid && &has_query_beat;
     wire kv_pixel_ok    = kv_state == KV_ACTIVE && query_state != Q_ABORT && pair_valid
                           && (kv_mask & ~has_kv_pixel) == 8'd0;
     // A packet goes first, since it is rare and opens the frame for the other stream.
-    wire start_config   = !busy && config_ok;
+    assign start_config = !busy && config_ok;
     wire start_kv       = !busy && kv_pixel_ok && !config_ok && (prefer_kv || !query_pixel_ok);
     wire start_query    = !busy && query_pixel_ok && !start_kv;
     wire final_beat     = busy && (busy_kv ? beat == 2'd3 : beat == 2'd1);
@@ -542,10 +541,12 @@ module nae_ingress (
     assign bus_data  = bus_data_reg;
 
     // QUERY STREAM
-    // Queries of an aborted frame still in the buffer ahead of the packet are dropped.
-    wire query_drop = query_gate == GATE_ABORT && query_state == Q_ACTIVE && query_head_valid && !query_user
+    // Once the aborted frame's packet has been passed on, its queries still in the buffer
+    // are dropped, and the abort acts when the buffer is empty. Queries ahead of that
+    // packet belong to a complete frame and go on.
+    wire query_drop = victim_ahead && query_state == Q_ACTIVE && query_head_valid && !query_user
                       && !(busy && !busy_kv);
-    wire abort_now  = query_state == Q_ACTIVE && packet_ready && packet_legal;
+    wire abort_now  = victim_ahead && query_state == Q_ACTIVE && !query_head_valid;
 
     assign query_pop = query_sent || start_config || query_drop || packet_illegal;
 
