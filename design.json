@@ -81,6 +81,7 @@
       "+test=resets +verilator+rand+reset+2 +verilator+seed+3",
       "+test=realign",
       "+test=abort",
+      "+test=abort_reset",
       "+test=passthru",
       "+test=mbist"
     ]

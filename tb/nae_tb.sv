@@ -26,6 +26,14 @@ module nae_tb;
     localparam int ABORT_ROUNDS = 4;
     localparam int START_LIMIT = 16000;   // cycles from a packet to its frame's first result
 
+    // Rounds of abort_reset, each with the edge after the aborting packet's first offer at
+    // which rst_n falls, the queries of the aborted frame before that packet, and the beat at
+    // which its keys and values wait for the abort (-1 to send them all before).
+    localparam int RESET_ABORT_ROUNDS = 2;
+    int reset_abort_offset [RESET_ABORT_ROUNDS] = '{0, 5};
+    int reset_abort_queries [RESET_ABORT_ROUNDS] = '{10, 209};
+    int reset_abort_kv_stop [RESET_ABORT_ROUNDS] = '{480, -1};
+
     // Test-mode passes in passthru, and the edges after each exit whose outputs are judged:
     // eight with rst_n low and eight of the reset tail.
     localparam int EXIT_ROUNDS = 3;
@@ -232,6 +240,9 @@ module nae_tb;
         int wait_phase;     // test phase before this one is offered
         int after_packet;   // query beat whose transfer this one waits for, -1 for none
         int packet_delay;   // first edge of the offer, counted from that transfer
+        int after_offer;    // query beat whose first offer this one waits for, -1 for none
+        int offer_delay;    // first edge of the offer, counted from that offer
+        bit aborts;         // a packet that aborts the frame in flight, reported from its offer
         int pause;          // cycles the source idles after the previous transfer
         bit skipped;        // never offered
     } beat_t;
@@ -256,6 +267,9 @@ module nae_tb;
         beat.wait_phase = 0;
         beat.after_packet = -1;
         beat.packet_delay = 1;
+        beat.after_offer = -1;
+        beat.offer_delay = 1;
+        beat.aborts = 1'b0;
         beat.pause = 0;
         beat.skipped = 1'b0;
         return beat;
@@ -494,8 +508,9 @@ module nae_tb;
         stray_frame = f;
     endfunction
 
-    // Result pixel (x, y) of a frame, with its neighbors in window order, column by column.
-    function automatic pixel_t expected_result(frame_t frame, int x, int y);
+    // Result pixel (x, y) of a frame, with its neighbors in window order, column by column,
+    // taken from the keys and values stored from pixel kv_base on.
+    function automatic pixel_t mixed_result(frame_t frame, int kv_base, int x, int y);
         window_t keys;
         window_t values;
         pixel_t query;
@@ -504,16 +519,39 @@ module nae_tb;
         int base;
         wx = reference::window_start(x, frame.width);
         wy = reference::window_start(y, frame.height);
-        base = frame.first_pixel;
+        base = kv_base;
         for (int i = 0; i < SPAN; i++) begin
             for (int j = 0; j < SPAN; j++) begin
                 keys[SPAN*i + j] = store_key[base + (wy + j) * frame.width + wx + i];
                 values[SPAN*i + j] = store_value[base + (wy + j) * frame.width + wx + i];
             end
         end
-        query = store_query[base + y * frame.width + x];
-        if (frame.style == STYLE_LATE_MAX) check_late_max(query, keys, frame.score_scale, x, y);
+        query = store_query[frame.first_pixel + y * frame.width + x];
+        if (frame.style == STYLE_LATE_MAX && base == frame.first_pixel)
+            check_late_max(query, keys, frame.score_scale, x, y);
         return reference::pixel_result(query, keys, values, frame.score_scale, frame.out_scale);
+    endfunction
+
+    function automatic pixel_t expected_result(frame_t frame, int x, int y);
+        return mixed_result(frame, frame.first_pixel, x, y);
+    endfunction
+
+    // Names the frames whose queries and keys give a beat that matched nothing, among the
+    // frame expected and its neighbors of the same size.
+    function automatic void explain_mismatch(logic [255:0] data, int f, int x, int y);
+        int pixels;
+        for (int g = f; g <= f + 1 && g < frames.size(); g++) begin
+            pixels = frames[g].width * frames[g].height;
+            if (frames[g].first_pixel + pixels > store_query.size()) continue;
+            for (int h = f - 1; h <= f + 1 && h < frames.size(); h++) begin
+                if (h < 0 || frames[h].width != frames[g].width ||
+                    frames[h].height != frames[g].height ||
+                    frames[h].first_pixel + pixels > store_key.size()) continue;
+                if (mixed_result(frames[g], frames[h].first_pixel, x, y) === data)
+                    $display("BENCH NOTE the beat is pixel (%0d,%0d) of frame %0d %s %0d", x, y, g,
+                             "computed over the keys and values of frame", h);
+            end
+        end
     endfunction
 
     // Query beat of pixel (x, y) in band b of frame f.
@@ -567,7 +605,11 @@ module nae_tb;
     // same number at an edge, whatever the order in which the simulator runs them.
     longint edge_now = 0;
     int query_offered = -1;      // query beat on the port
+    int key_offered = -1;
+    int value_offered = -1;
     longint query_edge [int];    // edge of each query transfer
+    longint query_offer_edge [int];  // first edge at which each query beat was offered
+    longint last_query_edge = -2;
 
     always @(posedge clk) edge_now <= edge_now + 1;
 
@@ -575,6 +617,13 @@ module nae_tb;
     function automatic longint query_taken_edge(int i);
         if (query_edge.exists(i)) return query_edge[i];
         if (query_tvalid && query_tready && core_reset_acted && query_offered == i) return edge_now;
+        return -1;
+    endfunction
+
+    // First edge at which query beat i was offered, the current edge included, or -1.
+    function automatic longint query_offered_edge(int i);
+        if (query_offer_edge.exists(i)) return query_offer_edge[i];
+        if (query_tvalid && core_reset_acted && query_offered == i) return edge_now;
         return -1;
     endfunction
 
@@ -606,6 +655,10 @@ module nae_tb;
             packet_edge = query_taken_edge(beat.after_packet);
             if (packet_edge < 0 || edge_now + 1 < packet_edge + beat.packet_delay) return 1'b0;
         end
+        if (beat.after_offer >= 0) begin
+            packet_edge = query_offered_edge(beat.after_offer);
+            if (packet_edge < 0 || edge_now + 1 < packet_edge + beat.offer_delay) return 1'b0;
+        end
         if (source_gap > 0 && !steady_offer && ($urandom % 100) < source_gap) return 1'b0;
         return 1'b1;
     endfunction
@@ -626,10 +679,15 @@ module nae_tb;
                            index - frames[f].first_kv));
     endfunction
 
-    // status_error must stay low until an offending beat is taken, and be high from
-    // ERROR_LATENCY cycles after it until the next core reset.
+    // status_error must stay low until an offending beat is taken, or an aborting packet is
+    // first offered, and be high from ERROR_LATENCY cycles after that until the next core reset.
     bit error_armed = 1'b0;
     longint error_deadline = 0;
+
+    function automatic void note_abort_offer();
+        error_armed = 1'b1;
+        if (error_deadline < cycle + ERROR_LATENCY) error_deadline = cycle + ERROR_LATENCY;
+    endfunction
 
     function automatic void note_transfer(beat_t beat, string source);
         last_progress = cycle;
@@ -643,12 +701,19 @@ module nae_tb;
     endfunction
 
     always @(posedge clk) begin
+        if (query_tvalid && core_reset_acted && !query_offer_edge.exists(query_offered)) begin
+            query_offer_edge[query_offered] = edge_now;
+            if (query_beats[query_offered].aborts && !core_settling()) note_abort_offer();
+        end
         if (query_tvalid && query_tready && core_reset_acted) begin
             if (core_closed())
                 fail($sformatf("query transfer at edge %0d of rst_n low, %0d after it rose",
                                core_low_edge(), core_high_edge()));
             if (inputs_must_stay_closed) fail("query transfer during the memory test");
             if (first_query_edge < 0 && rst_n) first_query_edge = core_high_edge();
+            if (edge_now == last_query_edge + 1)
+                fail("query transfers on two edges in a row");
+            last_query_edge = edge_now;
             note_transfer(query_beats[query_next], "query");
             query_edge[query_next] = edge_now;
             query_next++;
@@ -685,6 +750,7 @@ module nae_tb;
         if (!key_tvalid || key_tready) begin
             if (key_next < key_beats.size() && may_offer(key_beats[key_next], key_since)) begin
                 key_tvalid <= 1'b1;
+                key_offered <= key_next;
                 key_tdata <= key_beats[key_next].data;
                 key_tlast <= key_beats[key_next].last;
                 key_tuser <= key_beats[key_next].user;
@@ -710,11 +776,109 @@ module nae_tb;
             if (value_next < value_beats.size() &&
                 may_offer(value_beats[value_next], value_since)) begin
                 value_tvalid <= 1'b1;
+                value_offered <= value_next;
                 value_tdata <= value_beats[value_next].data;
                 value_tlast <= value_beats[value_next].last;
                 value_tuser <= value_beats[value_next].user;
             end else begin
                 value_tvalid <= 1'b0;
+            end
+        end
+    end
+
+    // ABORT MONITOR
+    // Edges are counted from the first edge at which an aborting packet is offered (edge 1).
+    // A watch ends at the new frame's first query, or at a core reset.
+    int abort_beat = -1;         // aborting packet under watch, -1 for none
+    int abort_frame = -1;        // frame that it opens
+    longint abort_start = 0;     // edge_now at edge 1
+    bit abort_error_low = 1'b0;  // status_error was low at edge 1, so its rise can be seen
+    int abort_rise = -1;
+    int abort_key_drop = -1;
+    int abort_value_drop = -1;
+    int abort_taken = -1;
+    bit abort_edge1_taken = 1'b0;
+
+    function automatic string edge_text(int edge_number);
+        return (edge_number < 0) ? "none" : $sformatf("%0d", edge_number);
+    endfunction
+
+    function automatic int packet_frame(int beat);
+        foreach (frames[f]) if (frames[f].first_query == beat) return f;
+        return -1;
+    endfunction
+
+    always @(posedge clk) begin
+        int e;
+        int first_kv;
+        bit packet_taken;
+        if (abort_beat < 0 && query_tvalid && core_reset_acted && !core_settling() &&
+            query_beats[query_offered].aborts && query_offered_edge(query_offered) == edge_now &&
+            packet_frame(query_offered) >= 0) begin
+            abort_beat = query_offered;
+            abort_frame = packet_frame(query_offered);
+            abort_start = edge_now;
+            abort_error_low = status_error === 1'b0;
+            abort_rise = -1;
+            abort_key_drop = -1;
+            abort_value_drop = -1;
+            abort_taken = -1;
+            abort_edge1_taken = (key_tvalid && key_tready) || (value_tvalid && value_tready);
+        end
+        if (abort_beat >= 0) begin
+            e = int'(edge_now - abort_start) + 1;
+            first_kv = frames[abort_frame].first_kv;
+            packet_taken = query_tvalid && query_tready && query_offered == abort_beat;
+            if (abort_error_low && abort_rise < 0 && status_error === 1'b1) begin
+                abort_rise = e - 1;
+                if (abort_rise < 4)
+                    fail($sformatf("abort by frame %0d: status_error rose at edge %0d, before 4",
+                                   abort_frame, abort_rise));
+            end
+
+            // refusals, drops and the new frame's pair
+            if (key_tvalid && key_tready && e >= 2 && abort_taken < 0 && !packet_taken) begin
+                if (e <= 4 || key_offered >= first_kv)
+                    fail($sformatf("abort by frame %0d: key beat %0d taken at edge %0d",
+                                   abort_frame, key_offered, e));
+                if (abort_key_drop < 0) abort_key_drop = e;
+            end
+            if (value_tvalid && value_tready && e >= 2 && abort_taken < 0 && !packet_taken) begin
+                if (e <= 4 || value_offered >= first_kv)
+                    fail($sformatf("abort by frame %0d: value beat %0d taken at edge %0d",
+                                   abort_frame, value_offered, e));
+                if (abort_value_drop < 0) abort_value_drop = e;
+            end
+            if (packet_taken) begin
+                abort_taken = e;
+                if (!(key_tvalid && key_tready && key_offered == first_kv &&
+                      value_tvalid && value_tready && value_offered == first_kv))
+                    fail($sformatf("abort by frame %0d: packet taken at edge %0d without its pair",
+                                   abort_frame, e));
+                if (e < ((abort_rise >= 0) ? abort_rise : 4) + 21)
+                    fail($sformatf("abort by frame %0d: packet taken at edge %0d, %s %0d",
+                                   abort_frame, e, "status_error rose at edge", abort_rise));
+            end
+
+            // first query of the new frame
+            if (query_tvalid && query_tready && query_offered > abort_beat) begin
+                $display("BENCH NOTE abort by frame %0d, edges from its first offer: %s %s, %s %s, %s",
+                         abort_frame, "status_error rise", edge_text(abort_rise),
+                         "first dropped key beat", edge_text(abort_key_drop),
+                         $sformatf("first dropped value beat %s, packet and pair %0d, %s %0d, %s %0d",
+                                   edge_text(abort_value_drop), abort_taken, "first query", e,
+                                   "victim beats taken at edge 1", abort_edge1_taken));
+                if (e < abort_taken + 2)
+                    fail($sformatf("abort by frame %0d: first query at edge %0d, packet at %0d",
+                                   abort_frame, e, abort_taken));
+                abort_beat = -1;
+            end
+
+            // A core reset ends the watch once it takes effect.
+            if (abort_beat >= 0 && core_low_edge() >= 3) begin
+                $display("BENCH NOTE abort by frame %0d: core reset took effect at edge %0d, %s %s",
+                         abort_frame, e, "status_error rise", edge_text(abort_rise));
+                abort_beat = -1;
             end
         end
     end
@@ -760,6 +924,7 @@ module nae_tb;
         want = expected_result(frame, x, row);
         if (data !== want || last !== (position % 160 == 159) || user !== (position == 0)) begin
             mismatches++;
+            if (mismatches == 1) explain_mismatch(data, frame_index, x, row);
             fail({$sformatf("frame %0d pixel (%0d,%0d) band %0d: ", frame_index, x, row, band),
                   $sformatf("expected %064h last %0d user %0d, ", want, position % 160 == 159,
                             position == 0),
@@ -826,6 +991,7 @@ module nae_tb;
 
     bit mbist_allowed = 1'b0;
     bit status_reported = 1'b0;
+    bit error_held_low = 1'b0;   // status_error must be low from the release of rst_n on
 
     always @(posedge clk) begin
         cycle++;
@@ -845,6 +1011,10 @@ module nae_tb;
                 fail("status_error did not rise after an offending beat");
                 status_reported = 1'b1;
             end
+        end
+        if (error_held_low && rst_n && status_error !== 1'b0 && !status_reported) begin
+            fail("status_error set after the core reset that met an aborting packet");
+            status_reported = 1'b1;
         end
         if (core_reset_acted && !core_settling()) begin
             if (!mbist_allowed && (mbist_done || mbist_fail != 0))
@@ -1155,6 +1325,13 @@ module nae_tb;
                 plan_stub(0, 1'b1);
                 plan_frame(160, 7, 38, 140, STYLE_RANDOM, 20);
             end
+            "abort_reset": begin
+                for (int r = 0; r < RESET_ABORT_ROUNDS; r++) begin
+                    plan_frame(160, 7, 30 + 4 * r, 128 + 5 * r, STYLE_RANDOM, 20);
+                    plan_frame(160, 7, 44 - 3 * r, 110 + 9 * r, STYLE_RANDOM, 24);
+                    plan_frame(160, 7, 26 + 6 * r, 140 - 7 * r, STYLE_RANDOM, 16);
+                end
+            end
             "passthru": begin
                 plan_frame(160, 7, 30, 128, STYLE_RANDOM, 20);
                 for (int r = 0; r < EXIT_ROUNDS; r++) plan_frame(160, 7, 30, 128, STYLE_RANDOM, 20);
@@ -1237,7 +1414,7 @@ module nae_tb;
         for (int i = query_index(2, 0, 2, 80); i < frames[3].first_query; i++)
             query_beats[i].skipped = 1'b1;
         frames[2].cut_at_tuser = 1'b1;
-        query_beats[frames[3].first_query].flagged = 1'b1;
+        abort_with(3, 1);
         query_beats[frames[3].first_query].wait_results = frames[2].first_result + 170;
         start_engine();
         wait_frames_done();
@@ -1252,29 +1429,32 @@ module nae_tb;
     endtask
 
     // ILLEGAL PACKET IN MID-FRAME
-    // The packet goes out once the inputs have been idle for STRAY_IDLE cycles, and the next
-    // query and the next key and value beats are offered from the first edge after its
-    // transfer, without valid gaps, since a refusal only shows at the ports while a beat
-    // waits. With nothing ahead and every credit free, status_error must rise at edge 2, and
-    // all three inputs must refuse their beats at edges 1 to 3 and take them at edge 4.
+    // The packet goes out once the inputs have been idle for STRAY_IDLE cycles, together with
+    // the next key and value beats, and the next query follows it at once. No source leaves a
+    // valid gap, since a refusal only shows at the ports while a beat waits. Edges count from
+    // the first at which the packet is offered (edge 1). With nothing ahead and every credit
+    // free, the key and value inputs may take a beat at edge 1 and refuse from edge 2, the
+    // query input takes the packet at edge 4, and status_error rises and all three inputs
+    // take their next beats at edge 6.
     localparam int STRAY_IDLE = 100;
-    localparam int STRAY_CLOSED = 3;
+    localparam int STRAY_TAKEN = 4;
+    localparam int STRAY_REOPEN = 6;
     localparam int STRAY_WATCH = 32;     // edges over which the first transfers are reported
 
     bit stray_checked = 1'b0;
     string stream_names [3] = '{"query", "key", "value"};
 
     task automatic check_stray_packet();
-        longint after;
-        longint rise;
-        longint reopen [3];
+        int rise;
+        int reopen [3];
         logic [2:0] offered;
         logic [2:0] transfer;
+        bit edge1_taken;
         rise = -1;
         reopen = '{-1, -1, -1};
-        steady_offer = 1'b1;
-        while (query_taken_edge(stray_beat) < 0) @(posedge clk);
-        $display("BENCH NOTE illegal packet in mid-frame taken at cycle %0d after %0d %s",
+        edge1_taken = 1'b0;
+        do @(posedge clk); while (!(query_tvalid && query_offered == stray_beat));
+        $display("BENCH NOTE illegal packet in mid-frame offered at cycle %0d after %0d %s",
                  cycle, query_next - frames[stray_frame].first_query - 1,
                  $sformatf("queries and %0d key and %0d value beats of frame %0d",
                            key_next - frames[stray_frame].first_kv,
@@ -1282,30 +1462,34 @@ module nae_tb;
         if (status_error !== 1'b0) fail("status_error not low before the illegal packet");
 
         // Each edge sees the port values from before it.
-        for (after = 1; after <= STRAY_WATCH; after++) begin
-            @(posedge clk);
+        for (int e = 1; e <= STRAY_WATCH; e++) begin
+            if (e > 1) @(posedge clk);
             offered = {value_tvalid, key_tvalid, query_tvalid};
             transfer = offered & {value_tready, key_tready, query_tready};
-            if (rise < 0 && status_error === 1'b1) rise = after - 1;
-            if ((after == 2 || after == 3) && status_error !== (after == 3))
-                fail($sformatf("status_error %b after edge %0d of an illegal packet, %s",
-                               status_error, after - 1, "which must set it at edge 2"));
+            if (rise < 0 && status_error === 1'b1) rise = e - 1;
+            if (e >= 2 && e <= STRAY_REOPEN + 1 && status_error !== (e == STRAY_REOPEN + 1))
+                fail($sformatf("status_error %b after edge %0d of an illegal packet, %s %0d",
+                               status_error, e - 1, "which must set it at edge", STRAY_REOPEN));
+            if (e <= STRAY_TAKEN && query_offered != stray_beat)
+                fail($sformatf("illegal packet left the query port before edge %0d", e));
+            if (e == 1 && (transfer[1] || transfer[2])) edge1_taken = 1'b1;
             for (int i = 0; i < 3; i++) begin
-                if (after <= STRAY_CLOSED + 1 && !offered[i])
-                    fail($sformatf("%s source idle at edge %0d after the illegal packet",
-                                   stream_names[i], after));
-                if (after <= STRAY_CLOSED && transfer[i])
-                    fail($sformatf("%s transfer at edge %0d after an illegal packet in mid-frame",
-                                   stream_names[i], after));
-                if (after == STRAY_CLOSED + 1 && !transfer[i])
-                    fail($sformatf("%s input refused its beat at edge %0d after an illegal packet",
-                                   stream_names[i], after));
-                if (after > STRAY_CLOSED && transfer[i] && reopen[i] < 0) reopen[i] = after;
+                if (e <= STRAY_REOPEN && !offered[i])
+                    fail($sformatf("%s source idle at edge %0d of the illegal packet",
+                                   stream_names[i], e));
+                if (transfer[i] && e < STRAY_REOPEN && (i > 0 ? e >= 2 : e != STRAY_TAKEN))
+                    fail($sformatf("%s transfer at edge %0d of an illegal packet in mid-frame",
+                                   stream_names[i], e));
+                if (!transfer[i] && (e == STRAY_REOPEN || (i == 0 && e == STRAY_TAKEN)))
+                    fail($sformatf("%s input refused its beat at edge %0d of an illegal packet",
+                                   stream_names[i], e));
+                if (e >= STRAY_REOPEN && transfer[i] && reopen[i] < 0) reopen[i] = e;
             end
         end
-        $display("BENCH NOTE illegal packet: status_error rose at edge %0d, %s %0d, %0d and %0d",
-                 rise, "first query, key and value transfers at edges", reopen[0], reopen[1],
-                 reopen[2]);
+        $display("BENCH NOTE illegal packet: status_error rose at edge %0d, %s %0d, %0d and %0d, %s",
+                 rise, "first query, key and value transfers after it at edges", reopen[0],
+                 reopen[1], reopen[2], $sformatf("key or value beat taken at edge 1 %0d",
+                                                 edge1_taken));
         steady_offer = 1'b0;
         stray_checked = 1'b1;
     endtask
@@ -1339,8 +1523,8 @@ module nae_tb;
         hold_frame(1, 1);
         hold_frame(2, 3);
         query_beats[stray_beat].wait_phase = 4;
-        key_beats[stray_kv].after_packet = stray_beat;
-        value_beats[stray_kv].after_packet = stray_beat;
+        key_beats[stray_kv].wait_phase = 4;
+        value_beats[stray_kv].wait_phase = 4;
 
         start_engine();
 
@@ -1358,6 +1542,7 @@ module nae_tb;
         // illegal packet in mid-frame, once the inputs have been idle
         while (query_next < stray_beat || kv_accepted() < stray_kv) @(posedge clk);
         wait_cycles(STRAY_IDLE);
+        steady_offer = 1'b1;
         next_phase();
         check_stray_packet();
         check_flag("an illegal packet in mid-frame");
@@ -1523,38 +1708,47 @@ module nae_tb;
         value_beats[frames[f].first_kv].packet_delay = edges;
     endfunction
 
+    // Frame f's packet aborts the frame in flight. The new frame's first key and value pair
+    // is offered from the given number of edges after the packet is first offered, and never
+    // at that first edge, where the victim's count is still open.
+    function automatic void abort_with(int f, int edges);
+        query_beats[frames[f].first_query].aborts = 1'b1;
+        key_beats[frames[f].first_kv].after_offer = frames[f].first_query;
+        key_beats[frames[f].first_kv].offer_delay = edges;
+        value_beats[frames[f].first_kv].after_offer = frames[f].first_query;
+        value_beats[frames[f].first_kv].offer_delay = edges;
+    endfunction
+
     task automatic expect_start(int f, int limit);
-        longint taken;
-        while (query_taken_edge(frames[f].first_query) < 0) @(posedge clk);
-        taken = cycle;
-        while (results_of(f) == 0 && cycle < taken + limit) @(posedge clk);
+        longint offered;
+        while (query_offered_edge(frames[f].first_query) < 0) @(posedge clk);
+        offered = cycle;
+        while (results_of(f) == 0 && cycle < offered + limit) @(posedge clk);
         if (results_of(f) == 0)
             fail($sformatf("frame %0d: no result within %0d cycles of its packet", f, limit));
         else
-            $display("BENCH NOTE frame %0d: first result %0d cycles after its packet", f,
-                     cycle - taken);
+            $display("BENCH NOTE frame %0d: first result %0d cycles after its packet was offered",
+                     f, cycle - offered);
     endtask
 
     // Three kinds of abort. A packet with only its first pair follows the last query of a
     // 160 x 10 frame at once, and a second packet aborts it: the whole frame before must come
     // out. Then four aborts of a frame with 3 to 0 queries, where the new frame's first pair
-    // comes 1 to 4 edges after its packet. Last, a packet aborts one whose keys and values
-    // start 100 cycles later.
+    // is offered 1 to 4 edges after its packet first is. Last, after a core reset, a packet
+    // aborts one whose keys and values start 100 cycles later.
     task automatic run_abort();
         int last;
         last = 3 + 2 * ABORT_ROUNDS;
         pair_after(1, frames[1].first_query - 1, 1);
-        query_beats[frames[2].first_query].flagged = 1'b1;
-        pair_after(2, frames[2].first_query, 8);
+        abort_with(2, 8);
         for (int k = 0; k < ABORT_ROUNDS; k++) begin
             hold_frame(3 + 2 * k, k + 1);
-            query_beats[frames[4 + 2 * k].first_query].flagged = 1'b1;
-            pair_after(4 + 2 * k, frames[4 + 2 * k].first_query, k + 1);
+            abort_with(4 + 2 * k, k + 1);
         end
-        query_beats[frames[last].first_query].wait_phase = ABORT_ROUNDS + 1;
-        key_beats[frames[last].first_kv].wait_phase = ABORT_ROUNDS + 2;
-        value_beats[frames[last].first_kv].wait_phase = ABORT_ROUNDS + 2;
-        query_beats[frames[last + 1].first_query].flagged = 1'b1;
+        query_beats[frames[last].first_query].wait_phase = ABORT_ROUNDS + 2;
+        key_beats[frames[last].first_kv].wait_phase = ABORT_ROUNDS + 3;
+        value_beats[frames[last].first_kv].wait_phase = ABORT_ROUNDS + 3;
+        abort_with(last + 1, 1);
         start_engine();
         while (frame_index <= 2) @(posedge clk);
 
@@ -1564,11 +1758,63 @@ module nae_tb;
             while (frame_index <= 4 + 2 * k) @(posedge clk);
         end
 
+        // The reset clears status_error, so that the last abort shows its rise.
+        core_reset(8, 0.5, -1);
+        wait_cycles(20);
         next_phase();
         wait_cycles(100);
         next_phase();
         while (results_of(last + 1) < 160) @(posedge clk);
         end_with_reset(last + 1);
+    endtask
+
+    // ABORTING PACKET MET BY A CORE RESET
+    // Each round has three 160 x 7 frames, n, y and z. Packet y is offered after some of n's
+    // queries, once every frame before n is out, and aborts n. rst_n falls a set number of
+    // edges after the first edge at which y is offered, before or after the abort takes
+    // effect. The sources are not reset and go on from where each stood, so packet y is still
+    // on the port after the reset and must open its frame with its own first pair. Frames y
+    // and z must be complete and right, and status_error low from the release of rst_n on.
+    task automatic run_abort_reset();
+        int n;
+        int y;
+        int queries;
+        int kv_stop;
+        for (int r = 0; r < RESET_ABORT_ROUNDS; r++) begin
+            n = 3 * r;
+            y = n + 1;
+            for (int i = frames[n].first_query + 1 + reset_abort_queries[r];
+                 i < frames[y].first_query; i++)
+                query_beats[i].skipped = 1'b1;
+            abort_with(y, 1);
+            query_beats[frames[y].first_query].wait_phase = 2 * r + 1;
+            if (reset_abort_kv_stop[r] >= 0) begin
+                key_beats[frames[n].first_kv + reset_abort_kv_stop[r]].wait_phase = 2 * r + 1;
+                value_beats[frames[n].first_kv + reset_abort_kv_stop[r]].wait_phase = 2 * r + 1;
+            end
+        end
+        start_engine();
+
+        for (int r = 0; r < RESET_ABORT_ROUNDS; r++) begin
+            n = 3 * r;
+            y = n + 1;
+            queries = frames[n].first_query + 1 + reset_abort_queries[r];
+            kv_stop = (reset_abort_kv_stop[r] >= 0) ? frames[n].first_kv + reset_abort_kv_stop[r]
+                                                    : frames[y].first_kv;
+            while (frame_index < n || query_next < queries || kv_accepted() < kv_stop)
+                @(posedge clk);
+            error_held_low = 1'b0;
+            next_phase();
+            while (query_offered_edge(frames[y].first_query) < 0) @(posedge clk);
+            repeat (reset_abort_offset[r]) @(posedge clk);
+            $display("BENCH NOTE round %0d: rst_n falls %0d edges after packet %0d is first %s",
+                     r, reset_abort_offset[r], y,
+                     $sformatf("offered, with %0d queries and %0d key beats of frame %0d taken",
+                               reset_abort_queries[r], key_next - frames[n].first_kv, n));
+            core_reset(8, 0.5, n);
+            error_held_low = 1'b1;
+            while (frame_index <= n + 2) @(posedge clk);
+        end
     endtask
 
     task automatic run_passthru();
@@ -1932,6 +2178,7 @@ module nae_tb;
             "resets": run_resets();
             "realign": run_realign();
             "abort": run_abort();
+            "abort_reset": run_abort_reset();
             "passthru": run_passthru();
             "mbist": run_mbist();
             default: ;
