@@ -122,8 +122,10 @@ Second round
      - High
      - ``key_tuser`` and ``value_tuser`` mark each frame's first beat. After an abort or a
        reset the ingress drops beats until the mark and holds the marked beat until its
-       frame's packet is accepted. After a reset it also drops queries until a packet.
-     - Bench runs ``resets`` (source continues the old frame) and ``frames`` (abort)
+       frame's packet is taken with it on one edge. After a reset it also drops queries
+       until a packet.
+     - Bench runs ``resets`` (source continues the old frame), ``frames`` (abort),
+       ``realign`` and ``abort_reset`` (a core reset while an aborting packet waits)
    * - Queries and results move through one stripe at a time, but macro access was budgeted
        as an average over all stripes. With one pixel of staging, a stripe passes about one
        query per 49 cycles, so a band row would take 7,840 cycles against 2,050.

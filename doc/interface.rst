@@ -183,23 +183,24 @@ the next frame, together with that frame's first key and value beats, and is hel
 pending in every stripe and in the egress. The previous frame is finished with its own
 scales and size, and the new values apply from the new frame's first output row. A legal
 packet that arrives before the current frame's last query aborts that frame, as the
-specification describes under Abort. An illegal packet is ignored, also while a frame is in
-flight or its configuration pending. Key and value beats of a frame are not accepted
-before its packet.
+specification describes under Abort, and waits at the port until it opens the new frame
+with that frame's first key and value beats. An illegal packet is ignored, also while a
+frame is in flight or its configuration pending. Key and value beats of a frame are not
+accepted before its packet.
 
 Resets against traffic
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Transfers that complete before a reset takes effect are lost. A core reset loses a frame's
 packet together with the frame's first key and value beats, or neither, since they are
-taken on one edge. While a domain is in reset, its inputs refuse transfers (``tready``
-low) and its outputs are not valid (``result_tvalid`` low, ``pix_out`` zero). After a
-test-mode exit this holds from the first edge of each clock on, and ``result_tvalid`` is
-low already before it, while ``pix_out`` shows the scan state until that edge
-(specification, Test entry and exit).
-After the reset tail the inputs drop beats until the next packet and marked key and value
-beats, which open a new frame (specification, Realignment). The timing of each reset is in
-the specification under Resets.
+taken on one edge, also after an abort. While a domain is in reset, its inputs refuse
+transfers (``tready`` low) and its outputs are not valid (``result_tvalid`` low,
+``pix_out`` zero). After a test-mode exit this holds from the first edge of each clock on,
+and ``result_tvalid`` is low already before it, while ``pix_out`` shows the scan state
+until that edge (specification, Test entry and exit). After the reset tail the inputs drop
+beats until the next packet and marked key and value beats, which open a new frame
+(specification, Realignment). The timing of each reset is in the specification under
+Resets.
 
 Memory test
 ~~~~~~~~~~~
