@@ -58,7 +58,6 @@
       "+test=limits",
       "+test=backpressure",
       "+test=query_holdback",
-      "+test=late_max",
       "+test=frames",
       "+test=malformed",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+3",

@@ -40,7 +40,7 @@ First round
      - High
      - The value pattern lags the key pattern by 60 steps, which covers the 49 steps of a
        head and the lane's latency to the final maximum, and the score buffer holds 64.
-     - Bench run ``late_max``, compared with the model bit for bit
+     - The last frame of bench run ``query_holdback``, compared with the model bit for bit
    * - A new frame's configuration overtakes the old frame. The packet follows the last
        query row of the last band while about 640 output pixels of the old frame are still
        to be computed, which would then use the new scales and height.

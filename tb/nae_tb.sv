@@ -1279,8 +1279,8 @@ module nae_tb;
                 plans[0].holdback = 1'b1;
                 plan_frame(160, 7, 44, 121, STYLE_RANDOM, 24);
                 plans[1].query_pause = SLOW_QUERY_PAUSE;
+                plan_frame(160, 7, 100, 181, STYLE_LATE_MAX, 0);
             end
-            "late_max": plan_frame(160, 7, 100, 181, STYLE_LATE_MAX, 0);
             "frames": begin
                 plan_frame(320, 7, 24, 150, STYLE_RANDOM, 24);
                 plan_frame(160, 7, 50, 200, STYLE_RANDOM, 16);
@@ -1396,11 +1396,6 @@ module nae_tb;
     endtask
 
     task automatic run_query_holdback();
-        start_engine();
-        wait_frames_done();
-    endtask
-
-    task automatic run_late_max();
         start_engine();
         wait_frames_done();
     endtask
@@ -2172,7 +2167,6 @@ module nae_tb;
             "limits": run_limits();
             "backpressure": run_backpressure();
             "query_holdback": run_query_holdback();
-            "late_max": run_late_max();
             "frames": run_frames();
             "malformed": run_malformed();
             "resets": run_resets();
