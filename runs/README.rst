@@ -485,6 +485,36 @@ top's area of runs p2 and p3 was not kept.
      - not run
      - not measured
      - `Runs after release 1.2 <after-1.2.rst>`_
+   * - r12
+     - nae_top
+     - routed from the RTL whose ingress holds an aborting packet at the port, same flow and settings as r11; partial sign-off for the record (working build)
+     - +3.8
+     - 0.0
+     - +5.6
+     - 646
+     - 0
+     - 4,812
+     - `Aborting packet held at the port <r12-abort-at-port.rst>`_
+   * - 803b62c
+     - nae_stripe
+     - release run of 803b62c, whole sign-off with --release (passed); layout as release 1.2's
+     - +10.1
+     - 0.0
+     - +8.0
+     - 5
+     - 0
+     - 7,252
+     - `Aborting packet held at the port <r12-abort-at-port.rst>`_
+   * - 803b62c
+     - nae_top
+     - release run of 803b62c, layout as r12's; sign-off stopped after design (13 bench runs), slack (pix_in setup -19.9 ps, hold -4.7 ps in shift and capture) and electrical (two slews over 320 ps) failed
+     - +3.8
+     - 0.0
+     - +5.6
+     - 646
+     - 0
+     - 4,812
+     - `Aborting packet held at the port <r12-abort-at-port.rst>`_
    * - hm 1.2
      - nae_top
      - release 1.2 layouts, models against flat

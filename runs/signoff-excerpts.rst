@@ -5,6 +5,84 @@ Short excerpts of the sign-off runs, newest first. The check lines are as printe
 order the checks ended; notes are left out except where they qualify a result, and long
 failure lines are cut.
 
+Release run of 803b62c
+----------------------
+
+The whole run of the stripe with ``--release`` in the release build of commit ``803b62c``,
+as printed::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 32 s
+    PASS  design       14 of 14 items passed, 42 s
+    PASS  grid         7 of 7 items passed, 45 s
+    PASS  size         2 of 2 items passed, 47 s
+    PASS  structure    6 of 6 items passed, 54 s
+    PASS  equiv        6 of 6 items passed, 198 s
+    PASS  parasitics   3 of 3 items passed, 203 s
+    PASS  electrical   19 of 19 items passed, 203 s
+    PASS  macros       7 of 7 items passed, 216 s
+    PASS  corners      14 of 14 items passed, 217 s
+    PASS  slack        54 of 54 items passed, 220 s
+    PASS  crossings    4 of 4 items passed, 250 s
+    PASS  lvs          7 of 7 items passed, 294 s
+    PASS  routing      6 of 6 items passed, 450 s
+    PASS  bench        13 of 13 items passed, 456 s
+    PASS  exceptions   3 of 3 items passed, 525 s
+    PASS  constrained  26 of 26 items passed, 527 s
+    PASS  clocks       15 of 15 items passed, 527 s
+    PASS  coverage     3 of 3 items passed, 528 s
+    PASS  sdc          29 of 29 items passed, 528 s
+    PASS  rtl          7 of 7 items passed, 619 s
+    PASS  drc          3 of 3 items passed, 734 s
+    PASS  gatesim      20 of 20 items passed, 1715 s
+    PASS  mutants      2 of 2 items passed, 1726 s
+    PASS  power        3 of 3 items passed, 1738 s
+    PASS  ir           2 of 2 items passed, 1808 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS nae_stripe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's run in the same build, stopped at 05:05 after the checks below had ended::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 45 s
+    FAIL  design       13 of 14 items passed, 48 s
+            fail bench/runs: 13 runs (at most 12)
+    PASS  structure    6 of 6 items passed, 53 s
+    PASS  placement    4 of 4 items passed, 56 s
+    PASS  equiv        6 of 6 items passed, 94 s
+    PASS  parasitics   3 of 3 items passed, 147 s
+    FAIL  electrical   16 of 19 items passed, 148 s
+            fail slew/func/SS: 2 pins over; worst _27059_/C 0.3227 ns (at most 0.32), u_stripe2/out_data[7] 0.3...
+            fail slew/shift/SS: 2 pins over; worst _27059_/C 0.3227 ns (at most 0.32), u_stripe2/out_data[7] 0....
+            fail slew/capture/SS: 2 pins over; worst _27059_/C 0.3227 ns (at most 0.32), u_stripe2/out_data[7] ...
+    FAIL  slack        47 of 54 items passed, 152 s
+            fail setup/func/SS: -0.019899 ns (at least 0), pix_in[126] to u_passthru.stage1_reg[126]$_DFF_P_/D;...
+            fail hold/shift/SS: -0.004645 ns (at least 0), pix_in[10] to u_passthru.stage1_reg[10]$_DFF_P_/D; 3...
+            fail hold/shift/TT: -0.002012 ns (at least 0), pix_in[52] to u_passthru.stage1_reg[52]$_DFF_P_/D; 2...
+            fail hold/shift/FF: -0.004686 ns (at least 0), pix_in[38] to u_passthru.stage1_reg[38]$_DFF_P_/D; 6...
+            fail hold/capture/SS: -0.004645 ns (at least 0), pix_in[10] to u_passthru.stage1_reg[10]$_DFF_P_/D;...
+            fail hold/capture/TT: -0.002012 ns (at least 0), pix_in[52] to u_passthru.stage1_reg[52]$_DFF_P_/D;...
+            fail hold/capture/FF: -0.004686 ns (at least 0), pix_in[38] to u_passthru.stage1_reg[38]$_DFF_P_/D;...
+    PASS  corners      14 of 14 items passed, 152 s
+    PASS  crossings    8 of 8 items passed, 325 s
+    PASS  coverage     3 of 3 items passed, 326 s
+    PASS  grid         7 of 7 items passed, 343 s
+    PASS  bench        18 of 18 items passed, 442 s
+    PASS  rtl          6 of 6 items passed, 466 s
+    PASS  power        5 of 5 items passed, 503 s
+    PASS  macros       7 of 7 items passed, 602 s
+    PASS  gatesim      26 of 26 items passed, 612 s
+    PASS  lvs          7 of 7 items passed, 682 s
+
 Release 1.2
 -----------
 
