@@ -112,7 +112,7 @@ working build, and the stripe's those of release 1.2.
   18, setup +17.0 ps, hold +7.9 ps). Its ``rtl`` check left 759 of 28,683 compare points
   in the lanes' dot products to 20,000 random cycles, against 167 in release 1.2, with
   other runs on the machine.
-- ``nae_top``: we stopped the run at 05:05, once three checks had failed, to mend the
+- ``nae_top``: we stopped the run at about 05:10, once three checks had failed, to mend the
   first. It had passed lock, size, structure, placement, equiv, parasitics, corners,
   crossings, coverage, grid, bench, rtl, power, macros, gatesim and lvs. The failures::
 
@@ -132,18 +132,21 @@ working build, and the stripe's those of release 1.2.
 
 The design check allows twelve bench runs. Commit ``6abde9f`` makes the late-maximum frame
 the third frame of ``query_holdback``, so the bench has twelve runs, which pass on the
-present RTL.
+present RTL. A local run of CI on ``6abde9f`` (05:12 to 05:34, fresh clone, empty home
+folder) passed 23 of 23 checks, the top's design, bench (50 s), coverage (99.85% of lines,
+99.84% of branches) and mutant checks (30 of 30, 18 of 20), and the stripe's (28 of 30, 18
+of 20).
 
 The slack misses are on the pixel inputs into the pass-through's first stage. The sign-off
 counts ``pix_in`` from the pixel clock's mean arrival at the port registers, here
-``u_passthru.stage3_reg[33]`` at 0.640 ns. The worst path runs 317 ps from the south
-edge through eleven buffers and a gate to ``stage1_reg[126]``, whose clock the report
-gives 84 ps before that mean, 5% OCV included.
-The routing stage's own report takes the same budgets from ``u_passthru.stage1_reg[219]``
-at 618.8 ps, 20.7 ps before the sign-off's reference, and reads its worst pixel path
-(``pix_in[84]``) at +3.8 ps. The two timers thus disagree on the pixel clock's mean arrival
-by about as much as the miss, as run r10 found for the core inputs. The hold misses are on
-other bits, in shift and capture, where the pixel inputs count from group 0's mean arrival
-and the flow does not repair hold. The routing stage also left five pins past their slew limit
-(``RCX-0952``, the worst by 4%), two of which the sign-off fails. Neither has been traced
-further or mended, and no layout of the present RTL is signed off.
+``u_passthru.stage3_reg[33]`` at 0.640 ns. The worst path runs 317 ps from the south edge
+through eleven buffers and a gate to ``stage1_reg[126]``, whose clock the report gives 84
+ps before that mean, 5% OCV included. The routing stage's own report takes the same
+budgets from ``u_passthru.stage1_reg[219]`` at 618.8 ps, 20.7 ps before the sign-off's
+reference, and reads its worst pixel path (``pix_in[84]``) at +3.8 ps. The two timers thus
+disagree on the pixel clock's mean arrival by about as much as the miss, as run r10 found
+for the core inputs. The hold misses are on other bits, in shift and capture, where the
+pixel inputs count from group 0's mean arrival and the flow does not repair hold. The
+routing stage also reported five pins past their slew or load limit, the worst by 4%, two
+of which the sign-off fails. Neither has been traced further or mended, and no layout of
+the present RTL is signed off.
