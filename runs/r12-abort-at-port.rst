@@ -143,6 +143,11 @@ folder) passed 23 of 23 checks, the top's design, bench (50 s), coverage (99.85%
 99.84% of branches) and mutant checks (30 of 30, 18 of 20), and the stripe's (28 of 30, 18
 of 20).
 
+Each of these misses has a row in ``signoff/pending``. A partial sign-off of the same top
+layout in the working build with ``--only slack,electrical`` read the same figures and
+listed every failing item as open under its row. A local run of CI on ``b3d63fc`` (05:35 to
+06:02) also passed 23 of 23.
+
 The slack misses are on the pixel inputs into the pass-through's first stage. The sign-off
 counts ``pix_in`` from the pixel clock's mean arrival at the port registers, here
 ``u_passthru.stage3_reg[33]`` at 0.640 ns. The worst path runs 317 ps from the south edge
