@@ -128,13 +128,13 @@ working build, and the stripe's those of release 1.2.
                u_passthru.stage1_reg[10]$_DFF_P_/D; 3 of 12780 endpoints miss
 
   The hold misses are the same at TT and FF (-2.0 and -4.7 ps) and in capture.
-- ``make physical-checks`` was still running at the end of the session. Its cell shares
-  and spare reach passed (top SLVT 13.36%, hold buffers 5.76%; 99.67% of the top's logic
-  cells within 25 um of a cluster). Its flat timing, in the flow's own timer, read func SS
-  +3.1 / +16.7 ps, func FF +133.3 / +5.6 ps, shift SS +227.0 / -5.8 ps and shift FF
-  +517.4 / +2.0 ps (setup / hold): it sees the shift hold miss but not the pixel setup
-  miss. The capture sessions, group spacing and the checks after them had not finished,
-  and none of the project's later checks ran.
+- ``make physical-checks`` was stopped unfinished at 06:10, to leave the machine to a CI
+  run. Its cell shares and spare reach passed (top SLVT 13.36%, hold buffers 5.76%; 99.67%
+  of the top's logic cells within 25 um of a cluster). Its flat timing, in the flow's own
+  timer, read func SS +3.1 / +16.7 ps, func FF +133.3 / +5.6 ps, shift SS +227.0 / -5.8 ps
+  and shift FF +517.4 / +2.0 ps (setup / hold): it sees the shift hold miss but not the
+  pixel setup miss. The capture sessions, group spacing and the checks after them had not
+  finished, and none of the project's later checks ran.
 
 The design check allows twelve bench runs. Commit ``6abde9f`` makes the late-maximum frame
 the third frame of ``query_holdback``, so the bench has twelve runs, which pass on the
