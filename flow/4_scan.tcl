@@ -20,6 +20,19 @@ proc port_net {name} {
 # SCAN FLOPS
 # The kit's scan flops have QN only, like the flops that they replace, so every chain
 # inverts at each stage.
+proc region_members {} {
+  global block
+  set counts [dict create]
+  foreach region [$block getRegions] {
+    set members 0
+    foreach group [$region getGroups] {
+      incr members [llength [$group getInsts]]
+    }
+    dict set counts [$region getName] $members
+  }
+  return $counts
+}
+set regions_before [region_members]
 set scan_enable_net [port_net $scan_enable]
 set swapped 0
 foreach inst [$block getInsts] {
@@ -32,8 +45,13 @@ foreach inst [$block getInsts] {
   foreach pin {D CLK QN} {
     lappend connections $pin [[$inst findITerm $pin] getNet]
   }
+  # The new flop takes the old one's placement group, so that the floorplan's regions still hold it.
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set scan_flop [odb::dbInst_create $block [$db findMaster $twin] $name]
+  if {$group ne "NULL"} {
+    $group addInst $scan_flop
+  }
   foreach {pin net} $connections {
     if {$net ne "NULL"} {
       [$scan_flop findITerm $pin] connect $net
@@ -44,6 +62,12 @@ foreach inst [$block getInsts] {
 }
 global_connect
 puts "SCAN: $swapped flops swapped to scan flops"
+dict for {region members} [region_members] {
+  puts "SCAN: region $region holds $members cells"
+  if {$members != [dict get $regions_before $region]} {
+    error "the swap left region $region with $members cells, from [dict get $regions_before $region]"
+  }
+}
 
 # FIRST PLACEMENT
 global_placement -density $place_density -skip_io
