@@ -529,16 +529,13 @@ West strip                          about 39 um  query, key and value pins, clk,
                                                  ingress, and room for the hold repair
                                                  of the 777 stream inputs
 Middle channel                      at most      distribution bus and its register stages,
-                                    12 um        clock hub, pass-through second register,
-                                                 clock and reset trunks
-Channels between stripe columns     at most      clock branches and scan routing
-                                    12 um
+                                    12 um        clock hub, clock and reset trunks
+Channels between stripe columns     at most      clock branches and scan routing; beside
+                                    12 um        column 2 the pass-through's registers
 North strip                         about 25 um  egress merge, result pins over columns 0
-                                                 and 1, pass-through third register and
-                                                 ``pix_out`` over column 2
+                                                 and 1, ``pix_out`` over column 2
 South strip                         about 15 um  ``pix_in``, ``pix_clk``, ``pix_rst_n``
-                                                 under column 2, pass-through first
-                                                 register
+                                                 under column 2
 East strip                          about 20 um  test pins, scan clock entry
 =================================== ============ ==========================================
 
@@ -549,11 +546,16 @@ pass-through crosses stripes 6 and 2 on M7 at the same x on both edges.
 
 The group clock multiplexers of the clock hub stand at the west end of the middle channel,
 beside the ``clk`` pin, so that the core clock meets them before any long wire and each
-group's tree runs out along the channel. The pixel clock's multiplexer stands with them. The
-pixel tree is far shallower than the trees of group 0's stripes, so in test mode the
-multiplexer takes group 0's shift clock through two more buffers, which bring the
-pass-through's flops into the group's window. The pass-through's second register is spread
-along the middle channel over column 2.
+group's tree runs out along the channel. The pixel clock's multiplexer stands with them, and
+in test mode it takes group 0's shift clock as the group's own multiplexer does. The pixel
+tree runs from there out to column 2, which lands the pass-through's flops inside the
+group's window.
+
+The pass-through's registers stand in the channels beside column 2: the first in their
+bottom quarter, nearest ``pix_in``, the third in their top quarter, nearest ``pix_out``, and
+the second in the two quarters between, out of the middle channel, which the distribution
+bus fills. So no pixel port runs more than about half a stripe to or from its register,
+and the registers lie along the pixel tree's last branches.
 
 Functional pins lie on the stripe's north edge and test
 pins on its south edge. The four key macros form a back-to-back pair of columns, two

@@ -8,6 +8,35 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_
   -max_slew $clock_max_slew
 set_propagated_clock [all_clocks]
 
+# CLOCK BUFFERS IN REGIONS
+# The placer keeps every cell that belongs to no region out of the regions, so a tree's buffer whose loads all stand in
+# one region joins that region's group, and legalization keeps it beside them. Left outside, the leaves of the
+# pass-through's registers reached them over long wires (92 ps of clock slew at TT, 55 ps from the mean).
+set block [ord::get_db_block]
+set joined 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [$inst getGroup] ne "NULL"} {
+    continue
+  }
+  set groups {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend groups [[$load getInst] getGroup]
+      }
+    }
+  }
+  set groups [lsort -unique $groups]
+  if {[llength $groups] == 1 && [lindex $groups 0] ne "NULL"} {
+    [lindex $groups 0] addInst $inst
+    incr joined
+  }
+}
+puts "CLOCK BUFFERS: $joined tree buffers joined the region of their loads"
+
 # SHIFT GROUP DELAYS
 # The groups' trees start together at the hub, but the far groups' stripes lie up to 500 um from it. In test mode
 # the nearer groups take their shift clock through a few buffers, so that every group lands in its window around

@@ -62,37 +62,47 @@ foreach inst [$block getInsts] {
 }
 puts "FLOORPLAN: [llength [$hub_group getInsts]] clock multiplexer cells held at the west end of the middle channel"
 
-# The pass-through's middle register spreads along the middle channel over column 2, between its pins on the
-# south and north edges, rather than gathering where its scan chains leave for the east edge.
-set passthru_region [odb::dbRegion_create $block passthru_middle]
-$passthru_region setRegionType INCLUSIVE
-odb::dbBox_create $passthru_region [expr {round([lindex $column_x 2] * $dbu)}] \
-  [expr {round(($lower_y + $stripe_height) * $dbu)}] [expr {round(([lindex $column_x 2] + $stripe_width) * $dbu)}] \
-  [expr {round($upper_y * $dbu)}]
-set passthru_group [odb::dbGroup_create $passthru_region passthru_middle]
-foreach inst [$block getInsts] {
-  if {[string match *u_passthru.stage2_reg* [$inst getName]]} {
-    $passthru_group addInst $inst
+# PASS-THROUGH
+# The pass-through's registers stand in the channels beside column 2: the first in their bottom quarter, nearest
+# pix_in, the third in their top quarter, nearest pix_out, and the second in the two quarters between. Placed by their
+# chains alone, first registers stood in the north strip, 317 ps of wire from their pins on the south edge (run r12).
+# Held in the strips beside their pins, they crowded the pins' buffers, and the pixel tree reached them 77 ps apart.
+# Left free between the other two, the second gathered in the middle channel, which the distribution bus fills, and
+# overflowed it. The placer keeps other cells out of a region, so the boxes leave the rest of the channels free.
+set channel2_west [list [expr {[lindex $column_x 2] - $column_channel}] [lindex $column_x 2]]
+set channel2_east [list [expr {[lindex $column_x 2] + $stripe_width}] [expr {[lindex $column_x 2] + $stripe_width + $column_channel}]]
+set half [expr {$stripe_height / 2}]
+set lower_outer [list $lower_y [expr {$lower_y + $half}]]
+set lower_inner [list [expr {$lower_y + $half}] [expr {$lower_y + $stripe_height}]]
+set upper_inner [list $upper_y [expr {$upper_y + $half}]]
+set upper_outer [list [expr {$upper_y + $half}] [expr {$upper_y + $stripe_height}]]
+proc channel_boxes {heights} {
+  global channel2_west channel2_east
+  set boxes {}
+  foreach height $heights {
+    lappend boxes [concat $channel2_west $height] [concat $channel2_east $height]
   }
+  return $boxes
 }
-puts "FLOORPLAN: [llength [$passthru_group getInsts]] pass-through flops held in the middle channel over column 2"
-
-# TEST CONTROL
-# mbist_start enters at the east edge, and the registers that sample it wait at the east end of the middle channel
-# for the eighth cycle of the reset tail. Placed by their other loads, in the channel's west half, they missed setup
-# on the 430 um from the pin. The inputs' open flag then crosses the die register to register.
-set test_region [odb::dbRegion_create $block test_control]
-$test_region setRegionType INCLUSIVE
-odb::dbBox_create $test_region [expr {round(($die_width - $east_strip) * $dbu)}] \
-  [expr {round(($lower_y + $stripe_height + 1.0) * $dbu)}] [expr {round(($die_width - $core_margin) * $dbu)}] \
-  [expr {round(($upper_y - 1.0) * $dbu)}]
-set test_group [odb::dbGroup_create $test_region test_control]
-foreach inst [$block getInsts] {
-  if {[regexp {^u_test_ctrl\.(tail_|open_reg|mbist_run|done_reg|fail_reg|all_done_reg|result_fail_reg)} [$inst getName]]} {
-    $test_group addInst $inst
+set passthru_boxes [list passthru_first *u_passthru.stage1_reg* [channel_boxes [list $lower_outer]] \
+  passthru_middle *u_passthru.stage2_reg* [channel_boxes [list $lower_inner $upper_inner]] \
+  passthru_third *u_passthru.stage3_reg* [channel_boxes [list $upper_outer]]]
+foreach {name pattern boxes} $passthru_boxes {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    lassign $box x_low x_high y_low y_high
+    odb::dbBox_create $region [expr {round($x_low * $dbu)}] [expr {round($y_low * $dbu)}] \
+      [expr {round($x_high * $dbu)}] [expr {round($y_high * $dbu)}]
   }
+  set group [odb::dbGroup_create $region $name]
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      $group addInst $inst
+    }
+  }
+  puts "FLOORPLAN: [llength [$group getInsts]] pass-through flops held in region $name"
 }
-puts "FLOORPLAN: [llength [$test_group getInsts]] test control registers held at the east end of the middle channel"
 
 # WEST PINS
 set middle_y [expr {$south_strip + $stripe_height + $middle_channel / 2}]
