@@ -45,10 +45,26 @@ if {$routed_setup < 0 || $routed_hold < 0 || $routed_slews > 0} {
 
 # SLEWS LEFT OVER
 # A routed wire that both passes leave over its slew limit gets a buffer halfway along it, and only the nets that
-# change are routed again.
+# change are routed again. The sign-off's extraction reads some long wires slower than the router's, so with
+# slew_fix_above a wire counts as over its limit from that slew on. The control nets are read with their case
+# analysis lifted, since the sign-off holds their slews to the limits too, and the routed repair, which sees no
+# transition on them, had left a delay cell driving 130 um of a control net (0.58 ns). A wire driven by a delay
+# cell takes the buffer beside its driver. Ports take no buffer.
 if {[info exists slew_fix_buffer]} {
   extract_parasitics -ext_model_file $extraction_rules
+  if {[info exists control_ports]} {
+    lift_control_cases ""
+  }
+  if {[info exists slew_fix_above]} {
+    set_max_transition $slew_fix_above [current_design]
+  }
   report_check_types -max_slew -violators -digits 1 > $report_dir/8_route.slews_left.rpt
+  if {[info exists slew_fix_above]} {
+    set_max_transition 1e6 [current_design]
+  }
+  if {[info exists control_ports]} {
+    set_case_analysis 0 [get_ports $control_ports]
+  }
   set file [open $report_dir/8_route.slews_left.rpt]
   set over [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} [read $file]]
   close $file
@@ -59,6 +75,11 @@ if {[info exists slew_fix_buffer]} {
   foreach {line pin_name} $over {
     set iterm [$block findITerm $pin_name]
     if {$iterm eq "NULL"} {
+      continue
+    }
+    # A buffer halfway along a clock wire would move the clock of everything behind it, so clock pins are left.
+    if {[get_property [get_pins $pin_name] is_clock]} {
+      puts "SLEW FIX: clock pin $pin_name left over its limit"
       continue
     }
     set net [$iterm getNet]
@@ -96,6 +117,9 @@ if {[info exists slew_fix_buffer]} {
       lappend load_pins [get_pins [$load getName]]
     }
     set location [list [expr {($driver_x + $load_x) / 2.0 / $units}] [expr {($driver_y + $load_y) / 2.0 / $units}]]
+    if {[string match HB* [[[$driver getInst] getMaster] getName]]} {
+      set location [list [expr {$driver_x / $units}] [expr {$driver_y / $units}]]
+    }
     # Kept cells, such as the scan output drivers, are released while the buffer goes in.
     set kept {}
     foreach load $loads {

@@ -79,7 +79,7 @@ set input_hold_ports {core_clk {query_t* key_t* value_t* result_tready mbist_sta
 set stripe_clock_buffer BUFx12f_ASAP7_75t_L
 set shift_delay_buffer BUFx2_ASAP7_75t_R
 set shift_delay_buffers {4 4 3 0}        ;# per group, between the shift clock generator and the group's multiplexer
-set pixel_shift_delay_buffers 2        ;# more in front of the pixel multiplexer's test input, about 35 ps at SS
+set pixel_shift_delay_buffers 0        ;# the pass-through stood 7 to 46 ps after group 0's mean at SS with two (run r12)
 
 # ROUTING
 set route_adjustments {M2 0.3 M3 0.2}
@@ -87,5 +87,6 @@ set route_time_limit 3600
 set routed_setup_margin 15               ;# the sign-off's extraction reads the top's long nets up to 13 ps slower
 set routed_slew_margin 5                 ;# percent; the sign-off's extraction read one routed data net 1.7% over the limit
 set slew_fix_buffer BUFx4f_ASAP7_75t_R
+set slew_fix_above 310                   ;# ps, 3% under the libraries' 320; the sign-off read two wires 1.4% slower (run r12)
 set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}   ;# each threshold implant has its own
 set clock_routing_layers M4-M7                ;# long clock wires stay on the layers that the tree was built for
