@@ -9,33 +9,51 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_
 set_propagated_clock [all_clocks]
 
 # CLOCK BUFFERS IN REGIONS
-# The placer keeps every cell that belongs to no region out of the regions, so a tree's buffer whose loads all stand in
-# one region joins that region's group, and legalization keeps it beside them. Left outside, the leaves of the
-# pass-through's registers reached them over long wires (92 ps of clock slew at TT, 55 ps from the mean).
+# The placer keeps every cell that belongs to no region out of the regions, so the tree's buffers were left at the
+# channels' mouths, up to 60 um from the pass-through registers that they clock (65 ps of clock slew at TT). A tree
+# buffer whose loads all stand in regions joins the group of the load nearest their centre and moves to that centre,
+# and legalization keeps it there.
 set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
 set joined 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]] || [$inst getGroup] ne "NULL"} {
     continue
   }
-  set groups {}
+  set loads {}
   foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach load [[$iterm getNet] getITerms] {
-      if {[$load isInputSignal]} {
-        lappend groups [[$load getInst] getGroup]
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads [$load getInst]
+        }
       }
     }
   }
-  set groups [lsort -unique $groups]
-  if {[llength $groups] == 1 && [lindex $groups 0] ne "NULL"} {
-    [lindex $groups 0] addInst $inst
-    incr joined
+  if {![llength $loads] || [lsearch -exact [lmap load $loads {$load getGroup}] NULL] >= 0} {
+    continue
   }
+  set x 0.0
+  set y 0.0
+  foreach load $loads {
+    lassign [$load getLocation] load_x load_y
+    set x [expr {$x + $load_x / double([llength $loads])}]
+    set y [expr {$y + $load_y / double([llength $loads])}]
+  }
+  set nearest ""
+  foreach load $loads {
+    lassign [$load getLocation] load_x load_y
+    set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $load
+      set best $distance
+    }
+  }
+  [$nearest getGroup] addInst $inst
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  incr joined
 }
-puts "CLOCK BUFFERS: $joined tree buffers joined the region of their loads"
+puts "CLOCK BUFFERS: $joined tree buffers joined the region of their loads and moved to their centre"
 
 # SHIFT GROUP DELAYS
 # The groups' trees start together at the hub, but the far groups' stripes lie up to 500 um from it. In test mode
