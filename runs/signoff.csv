@@ -35,16 +35,16 @@ nae_top,bench_cycles,45426
 nae_top,bench_cycles_per_16px,202
 nae_top,bench_steady_end_ns,23705
 nae_top,bench_steady_start_ns,12747
-nae_top,cell_area_um2,4812.54
+nae_top,cell_area_um2,4625.87
 nae_top,core_area_um2,198176
 nae_top,die_area_um2,200231
 nae_top,excepted_endpoints,300
 nae_top,exceptions,20
-nae_top,hold_slack_ns,0.005999
+nae_top,hold_slack_ns,0.002178
 nae_top,max_delays_ns,1.5112
 nae_top,period_ns,0.6779
 nae_top,power_mw,500.089
-nae_top,setup_slack_ns,0.004092
+nae_top,setup_slack_ns,0.01141
 nae_top,synth_cells,17307
 nae_top,timed_endpoints,39827
-nae_top,wire_length_um,609136
+nae_top,wire_length_um,611777
