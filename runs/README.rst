@@ -515,6 +515,46 @@ top's area of runs p2 and p3 was not kept.
      - 0
      - 4,812
      - `Aborting packet held at the port <r12-abort-at-port.rst>`_
+   * - r13 trials
+     - nae_top
+     - ten trial builds of the pass-through's placement, the pixel shift clock and the slew step (working build), three with partial sign-offs
+     - -81.0 to +11.9 where routed
+     - not kept
+     - not kept
+     - 18,664 and 7,659 in the two that stopped at global route; not kept otherwise
+     - 0 where routed
+     - not measured
+     - `Pass-through in the channels beside column 2 <r13-pass-through-channels.rst>`_
+   * - r13
+     - nae_top
+     - pass-through registers in the channels beside column 2, no pixel shift buffers, slew step from 310 ps; partial sign-offs (slack, electrical, clocks; the record)
+     - +13.1
+     - 0.0
+     - +6.3
+     - 34
+     - 0
+     - 4,626
+     - `Pass-through in the channels beside column 2 <r13-pass-through-channels.rst>`_
+   * - 1.3
+     - nae_stripe
+     - release 1.3 (commit e8c86af), whole sign-off with --release (passed); layout as release 1.2's
+     - +10.1
+     - 0.0
+     - +8.0
+     - 5
+     - 0
+     - 7,252
+     - `Release 1.3 <release-1.3.rst>`_
+   * - 1.3
+     - nae_top
+     - release 1.3 (commit e8c86af), whole sign-off with --release (passed) and every project check; layout as r13's
+     - +13.1
+     - 0.0
+     - +6.3
+     - 34
+     - 0
+     - 4,626
+     - `Release 1.3 <release-1.3.rst>`_
    * - hm 1.2
      - nae_top
      - release 1.2 layouts, models against flat
