@@ -5,6 +5,95 @@ Short excerpts of the sign-off runs, newest first. The check lines are as printe
 order the checks ended; notes are left out except where they qualify a result, and long
 failure lines are cut.
 
+Release run of e8c86af
+----------------------
+
+Release 1.3: the sign-off runs of both levels with ``--release``, in the second invocation
+of ``make signoff`` in the release checkout of commit ``e8c86af`` (`Release 1.3
+<release-1.3.rst>`_), as printed. The stripe::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 26 s
+    PASS  grid         7 of 7 items passed, 36 s
+    PASS  size         2 of 2 items passed, 44 s
+    PASS  structure    6 of 6 items passed, 49 s
+    PASS  design       14 of 14 items passed, 50 s
+    PASS  macros       7 of 7 items passed, 102 s
+    PASS  equiv        6 of 6 items passed, 145 s
+    PASS  electrical   19 of 19 items passed, 148 s
+    PASS  parasitics   3 of 3 items passed, 148 s
+    PASS  corners      14 of 14 items passed, 153 s
+    PASS  slack        54 of 54 items passed, 157 s
+    PASS  bench        12 of 12 items passed, 164 s
+    PASS  lvs          7 of 7 items passed, 184 s
+    PASS  crossings    4 of 4 items passed, 200 s
+    PASS  coverage     3 of 3 items passed, 406 s
+    PASS  exceptions   3 of 3 items passed, 448 s
+    PASS  constrained  26 of 26 items passed, 448 s
+    PASS  clocks       15 of 15 items passed, 449 s
+    PASS  sdc          29 of 29 items passed, 449 s
+    PASS  rtl          7 of 7 items passed, 769 s
+    PASS  drc          3 of 3 items passed, 837 s
+    PASS  routing      6 of 6 items passed, 891 s
+    PASS  gatesim      18 of 18 items passed, 1088 s
+    PASS  power        3 of 3 items passed, 1137 s
+    PASS  mutants      2 of 2 items passed, 1188 s
+    PASS  ir           2 of 2 items passed, 1195 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    figures: bench_cycles_per_16px=202 bench_steady_start_ns=12747 bench_steady_end_ns=23705
+    bench_cycles=45426 synth_cells=41641 die_area_um2=17748 core_area_um2=17177 cell_area_um2=7251.5
+    wire_length_um=2.5899e+05 power_mw=59.298 period_ns=0.6779 setup_slack_ns=0.017007 hold_slack_ns=0.007894
+    timed_endpoints=57078 exceptions=8 excepted_endpoints=32
+    SIGNOFF PASS nae_stripe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 36 s
+    PASS  structure    6 of 6 items passed, 42 s
+    PASS  placement    4 of 4 items passed, 50 s
+    PASS  design       14 of 14 items passed, 61 s
+    PASS  parasitics   3 of 3 items passed, 131 s
+    PASS  electrical   19 of 19 items passed, 135 s
+    PASS  corners      14 of 14 items passed, 136 s
+    PASS  slack        54 of 54 items passed, 137 s
+    PASS  crossings    8 of 8 items passed, 166 s
+    PASS  equiv        6 of 6 items passed, 175 s
+    PASS  grid         7 of 7 items passed, 275 s
+    PASS  bench        17 of 17 items passed, 311 s
+    PASS  macros       7 of 7 items passed, 408 s
+    PASS  rtl          6 of 6 items passed, 415 s
+    PASS  coverage     3 of 3 items passed, 425 s
+    PASS  power        5 of 5 items passed, 498 s
+    PASS  gatesim      24 of 24 items passed, 561 s
+    PASS  lvs          7 of 7 items passed, 638 s
+    PASS  routing      6 of 6 items passed, 994 s
+    PASS  ir           2 of 2 items passed, 1082 s
+    PASS  exceptions   3 of 3 items passed, 1214 s
+    PASS  clocks       18 of 18 items passed, 1214 s
+    PASS  constrained  26 of 26 items passed, 1214 s
+    PASS  sdc          31 of 31 items passed, 1217 s
+    PASS  mutants      2 of 2 items passed, 1556 s
+    PASS  drc          3 of 3 items passed, 2170 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    figures: bench_cycles_per_16px=202 bench_steady_start_ns=12747 bench_steady_end_ns=23705
+    bench_cycles=45426 synth_cells=17307 die_area_um2=2.0023e+05 core_area_um2=1.9818e+05 cell_area_um2=4625.9
+    wire_length_um=6.1178e+05 power_mw=497.92 period_ns=0.6779 setup_slack_ns=0.01141 hold_slack_ns=0.002178
+    timed_endpoints=39827 exceptions=20 excepted_endpoints=300 max_delays_ns=1.5112
+    SIGNOFF PASS nae_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Release run of 803b62c
 ----------------------
 

@@ -1,0 +1,117 @@
+Release 1.3
+===========
+
+Release 1.3 is commit ``e8c86af``. It carries the ingress change of run r12 (`Aborting
+packet held at the port <r12-abort-at-port.rst>`_), the top layout of run r13
+(`Pass-through in the channels beside column 2 <r13-pass-through-channels.rst>`_) and the
+top's figures recorded on that layout. The stripe's layout is byte for byte release 1.2's.
+
+**Release 1.3 is signed off.** The sign-off command gave ``SIGNOFF PASS`` with
+``--release`` at both levels, and every project check of ``make signoff`` passed on the
+same layouts.
+
+The release run
+---------------
+
+The run took two invocations of ``make signoff``, since the sign-off refuses ``--record``
+in a release run.
+
+1. We cloned ``04f180c`` into an empty folder, with ``build/`` linked to an empty folder,
+   and ran ``SIGNOFF_FLAGS="--release --record" SIGNOFF_CORES=12 HANDOFF_RUN_THREADS=8 make
+   signoff`` from 09:14 to 11:31. It built both levels and the hand-off set, and each
+   sign-off step stopped at once with ``SIGNOFF ERROR: CI and releases compare figures with
+   the record; write it in a run of your own``. Every project check after them ran and
+   passed.
+2. The top's figures were then recorded by a partial sign-off with ``--record`` in the
+   working build, whose DEFs and GDS are the same files (commit ``e8c86af``, which changes
+   only ``runs/signoff.csv`` and removes the empty pending list). We cloned ``e8c86af``
+   into an empty folder, copied the first checkout's ``build/nae_stripe``,
+   ``build/nae_top``, ``build/handoff`` and ``build/handoff-check`` into its empty build
+   folder, and ran ``SIGNOFF_FLAGS=--release OWN_CHECKS=" " SIGNOFF_CORES=12
+   HANDOFF_RUN_THREADS=8 make signoff`` from 10:39 to 11:35, while the first
+   invocation's project checks were still running in their own folder. Both flow steps found every
+   stage up to date and ran no tool (the hand-off step wrote its manifest again, naming
+   ``e8c86af``); both sign-offs ran and passed; the project's checks were left out, since
+   they had run on the same files.
+
+Two partial sign-offs of the same layout ran on the same machine in the working build during
+the first invocation: slack, electrical and clocks from 09:14 to 09:34, and the one for the
+record from 10:15 to 10:37. The routed DEFs and GDS: stripe DEF
+``a76ceeae...``, GDS ``19d525a0...``, the same files as release 1.2's; top DEF
+``f3dc13a4...``, GDS ``277ce795...``.
+
+===================== ============================================================
+Step                  Result
+===================== ============================================================
+flow_stripe           PASS: routed +10.1 / +8.0 ps, 0 router markers
+flow_top              PASS: routed +13.1 / +6.3 ps, 0 router markers, and the
+                      hand-off set
+signoff_nae_stripe    PASS: SIGNOFF PASS with ``--release`` (second invocation)
+signoff_nae_top       PASS: SIGNOFF PASS with ``--release`` (second invocation)
+physical-checks       PASS (first invocation)
+stripe-pin-margins    PASS (first invocation)
+handoff-stripe-models PASS (first invocation)
+scan-sim-nae_stripe   PASS (first invocation)
+scan-sim-nae_top      PASS (first invocation)
+reset-sim-nae_stripe  PASS (first invocation)
+reset-sim-nae_top     PASS (first invocation)
+shift-ir-nae_stripe   PASS (first invocation)
+shift-ir-nae_top      PASS (first invocation)
+===================== ============================================================
+
+Sign-off
+~~~~~~~~
+
+Both runs were made with ``--release``. Each report.json says ``"release": true`` and lists
+no check as not run. The check lines are in `Sign-off excerpts <signoff-excerpts.rst>`_.
+
+Stripe, ``nae_stripe``: SIGNOFF PASS, 29 checks passed, not applicable frozen, antenna,
+rebuilt, levels and faults. ``record`` passed 18 of 18 figures. Setup +17.0 ps, hold
++7.9 ps, drop 0.35% VDD and 0.31% VSS at 59.3 mW, drc on 37 of its 182 windows. Its
+``rtl`` check left 759 of 28,683 compare points in the lanes' dot products to 20,000
+random cycles (64 runs, no difference).
+
+Top, ``nae_top``: SIGNOFF PASS, 30 checks passed, not applicable frozen, antenna, rebuilt
+and faults. ``record`` passed 19 of 19 figures. Setup +11.4 ps in func at SS
+(``value_tdata[2]`` into the value input buffer), hold +2.2 ps in func at FF (``pix_in[1]``
+into the pass-through's first register), pixel port skew 19.4 ps and core 15.0 ps at SS,
+clock slew at most 33.0 ps, drop 1.03% VDD and 0.96% VSS at 497.9 mW with the stripes'
+power counted, drc on 416 of the die's 2,080 windows, lvs traced to the cells' pins with
+the stripes not checked inside. The bench's twelve runs took 60 s, over the 40 s that the
+sign-off notes. Coverage 99.85% of lines and 99.84% of branches; mutants 30 of 30 and 18
+of 20.
+
+Own checks
+~~~~~~~~~~
+
+- ``make physical-checks`` passed. Cell shares: SLVT 8.90% stripe, 6.60% top, 8.73% engine;
+  hold buffers 3.19%, 6.94% and 3.46% (the top's limit is under 7%); stripe utilization
+  62.73% (62.12% without the spare cells). Spare reach: every stripe logic cell within
+  25 um of a cluster, 99.51% of the top's. Flat timing met in every mode (func SS
+  +10.3 / +18.1 ps, func FF +167.3 / +4.8 ps, shift SS +207.7 / +20.2 ps, shift FF
+  +526.7 / +6.8 ps, capture SS +207.7 / +18.1 ps, capture FF +526.7 / +6.8 ps, setup /
+  hold). Group spacing met at SS, TT and FF in shift and capture: group 0 from -145.7 to
+  +82.3 ps at SS, its early end on the pass-through, 4.3 ps inside the 150 ps window.
+- ``make stripe-pin-margins``: every pin within its limits (clock pins +35.10 ps at SS,
+  +14.26 ps at FF).
+- ``make handoff-stripe-models``: passed (48 rows, three modes, two corners).
+- ``make scan-sim-nae_stripe`` and ``scan-sim-nae_top``: 0 bits lost in 16 and 144 chains
+  (9,315 and 80,308 flops) through shift, capture and shift, the top from each of the four
+  shift clock generator states.
+- ``make reset-sim-nae_stripe`` and ``reset-sim-nae_top``: 7 and 70 control outputs known
+  from the release of reset on.
+- ``make shift-ir-nae_stripe`` and ``shift-ir-nae_top``: stripe 0.15% VDD and 0.10% VSS at
+  1.25 x 20.5 mW, top 0.40% and 0.43% at 1.25 x 176.7 mW.
+
+Hand-off set
+~~~~~~~~~~~~
+
+``make handoff`` ran as part of the top's step of the first invocation, with its checks,
+which passed, and its manifest was written again in the second, naming ``e8c86af``.
+
+Not run
+-------
+
+- ``make handoff-models`` (the engine's models against flat timing) on these layouts.
+- Sign-off drc with other seeds: only the windows that the release run drew are checked
+  (37 of the stripe's 182, 416 of the top's 2,080).
