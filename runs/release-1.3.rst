@@ -109,9 +109,26 @@ Hand-off set
 ``make handoff`` ran as part of the top's step of the first invocation, with its checks,
 which passed, and its manifest was written again in the second, naming ``e8c86af``.
 
+After the release run
+---------------------
+
+These ran on the same layouts after the release run and are not part of ``make signoff``.
+
+- In the first release checkout, the bad cases of the physical checks, the hand-off checks,
+  the stripe models' comparison and the scan simulations each failed, as they must
+  (``make physical-checks-cases``, ``handoff-cases``, ``handoff-stripe-models-cases`` and
+  ``scan-sim-cases``, 11:39 to 12:09).
+- In the same checkout, ``make handoff-models`` compared the engine's models with flat
+  timing in func, shift and capture at SS and FF: the model is at most 0.3 ps optimistic
+  (func FF, port to register setup) and up to 1.6 ps pessimistic on the worst rows.
+- In the working build, whose top DEF is the same file, ``make equiv-routed-top`` proved
+  the routed top equal to the RTL, and ``make equiv-broken-top`` failed on a copy with one
+  gate changed, as it must.
+- A local CI run of ``e8c86af`` from a fresh clone with an empty home folder passed 23 of
+  23 checks (11:37 to 12:05).
+
 Not run
 -------
 
-- ``make handoff-models`` (the engine's models against flat timing) on these layouts.
 - Sign-off drc with other seeds: only the windows that the release run drew are checked
   (37 of the stripe's 182, 416 of the top's 2,080).
