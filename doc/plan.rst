@@ -554,8 +554,8 @@ group's window.
 The pass-through's registers stand in the channels beside column 2: the first in their
 bottom quarter, nearest ``pix_in``, the third in their top quarter, nearest ``pix_out``, and
 the second in the two quarters between, out of the middle channel, which the distribution
-bus fills. So no pixel port runs more than about half a stripe to or from its register,
-and the registers lie along the pixel tree's last branches.
+bus fills. The first and third registers so stay within the half of the die of their pins,
+and the strips and the middle channel are left to the rest of the top.
 
 Functional pins lie on the stripe's north edge and test
 pins on its south edge. The four key macros form a back-to-back pair of columns, two
