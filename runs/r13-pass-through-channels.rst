@@ -30,11 +30,11 @@ Causes
   for the clock path that its reference register shares with the capturing flop, so it
   reads shift hold 56.6 ps lower than the sign-off does and cannot repair that mode
   itself. Group spacing on run r12's layout (flat sessions of the release checkout of
-  ``803b62c``) had the pass-through 6.9 to 45.5 ps after group 0's mean at SS and 1.3 to
-  28.4 ps at TT, inside the 150 ps window, so the buffers were no longer needed.
+  ``803b62c``) had the pass-through's mid arrivals 6.9 to 45.5 ps after group 0's mean at SS
+  and 1.3 to 28.4 ps at TT, inside the 150 ps window, so the buffers were no longer needed.
 - **Slews.** The routing stage had left ``_27059_/C`` at 318.2 ps and
-  ``u_stripe2/out_data[7]`` at 316.9 ps in its own timing; the sign-off read them 1.4%
-  slower.
+  ``u_stripe2/out_data[7]`` at 316.9 ps in its own timing; the sign-off read them 1.3 to
+  1.4% slower.
 
 Changes
 -------
@@ -53,8 +53,10 @@ Changes
 Trial builds
 ------------
 
-Each was built in the working build with eight threads, and judged at global route or at
-the routing stage, some with a partial sign-off. They are listed in order.
+Each was built with eight threads, in the working build or, for trials 6 and 7, a second
+checkout beside it, and judged at global route or at the routing stage, some with a partial
+sign-off. They are listed in order. The first build of trial 9 stopped on an error in the new
+step's script, mended before the build listed.
 
 === ==================================================== ==========================================
 #   Change                                               Result
