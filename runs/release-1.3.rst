@@ -124,11 +124,14 @@ These ran on the same layouts after the release run and are not part of ``make s
 - In the working build, whose top DEF is the same file, ``make equiv-routed-top`` proved
   the routed top equal to the RTL, and ``make equiv-broken-top`` failed on a copy with one
   gate changed, as it must.
+- In the working build, a sign-off of the top with ``--only drc --seed 1`` passed (12:19 to
+  12:45). ``scripts/drc_windows.py`` counts 628 of the top's 2,080 windows drawn by it and
+  the release run together, on its assumed window grid.
 - A local CI run of ``e8c86af`` from a fresh clone with an empty home folder passed 23 of
   23 checks (11:37 to 12:05).
 
 Not run
 -------
 
-- Sign-off drc with other seeds: only the windows that the release run drew are checked
-  (37 of the stripe's 182, 416 of the top's 2,080).
+- Sign-off drc with other seeds at the stripe, whose release 1.2 runs drew 137 of its 182
+  windows on the same file, and with further seeds at the top (1,452 windows not drawn).
