@@ -124,8 +124,8 @@ These ran on the same layouts after the release run and are not part of ``make s
 - In the working build, whose top DEF is the same file, ``make equiv-routed-top`` proved
   the routed top equal to the RTL, and ``make equiv-broken-top`` failed on a copy with one
   gate changed, as it must.
-- In the working build, a sign-off of the top with ``--only drc --seed 1`` passed (12:19 to
-  12:45). ``scripts/drc_windows.py`` counts 628 of the top's 2,080 windows drawn by it and
+- In the working build, a sign-off of the top with ``--only drc --seed 1`` passed (12:10 to
+  12:36). ``scripts/drc_windows.py`` counts 628 of the top's 2,080 windows drawn by it and
   the release run together, on its assumed window grid.
 - A local CI run of ``e8c86af`` from a fresh clone with an empty home folder passed 23 of
   23 checks (11:37 to 12:05).
