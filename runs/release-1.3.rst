@@ -29,16 +29,16 @@ in a release run.
    ``build/nae_top``, ``build/handoff`` and ``build/handoff-check`` into its empty build
    folder, and ran ``SIGNOFF_FLAGS=--release OWN_CHECKS=" " SIGNOFF_CORES=12
    HANDOFF_RUN_THREADS=8 make signoff`` from 10:39 to 11:35, while the first
-   invocation's project checks were still running in their own folder. Both flow steps found every
-   stage up to date and ran no tool (the hand-off step wrote its manifest again, naming
+   invocation's project checks were still running in their own folder. Both flow steps found
+   every stage up to date and ran no tool (the hand-off step wrote its manifest again, naming
    ``e8c86af``); both sign-offs ran and passed; the project's checks were left out, since
    they had run on the same files.
 
 Two partial sign-offs of the same layout ran on the same machine in the working build during
 the first invocation: slack, electrical and clocks from 09:14 to 09:34, and the one for the
-record from 10:15 to 10:37. The routed DEFs and GDS: stripe DEF
-``a76ceeae...``, GDS ``19d525a0...``, the same files as release 1.2's; top DEF
-``f3dc13a4...``, GDS ``277ce795...``.
+record from 10:15 to 10:37. The routed DEFs and GDS, by SHA-256 as in release 1.2's record:
+stripe DEF ``cdb881cd...``, GDS ``accdb96e...``, the same as release 1.2's; top DEF
+``882f09d2...``, GDS ``9e0d73cb...``.
 
 ===================== ============================================================
 Step                  Result
